@@ -2,7 +2,7 @@
 Flurries-VSC integration
 =========================
 
-Flurries-VSC is delivered as a hard block of 449.712 x 299.70 um, one of eight clusters on the
+Flurries-VSC is delivered as a hard block of 452.736 x 301.86 um, one of eight clusters on the
 accelerator's 256-bit memory interface. It contains its own PLL, so you supply the fabric clock, a
 100 MHz reference, two resets, the PLL's analog supply and the scan controls. The functional interfaces all enter from the north edge,
 where the router abuts.
@@ -70,7 +70,7 @@ The router's pin order on the north edge, west to east, is:
      - ``m_axi_``
      - ``ar*`` and ``r*`` channels only
 
-The pins lie within the 99.792 um of north edge above the top block, on M5 and M7. Every north-edge
+The pins lie within the 105.408 um of north edge above the top block, on M5 and M7. Every north-edge
 port is constrained with 400 ps of input or output delay against ``clk_fabric`` in func, because
 the router abuts.
 

@@ -411,7 +411,7 @@ every clock start.
 Floorplan
 =========
 
-The die is 449.712 x 299.70 um (1.501:1) with the long edge north. The four slices sit in the
+The die is 452.736 x 301.86 um (1.4998:1) with the long edge north. The four slices sit in the
 corners, and a centre column holds the top block at the north, the re-rank partition in the middle
 and the PLL region at the south. The partitions abut the centre column with no channel.
 
@@ -419,11 +419,11 @@ and the PLL region at the south. The partitions abut the centre column with no c
 
                   north edge: s_axis | m_axis | m_axi, over the top block
   +------------------------+----------------------+------------------------+
-  | slice 0 (R0)     ports |  top block, 73.17 um | ports     slice 2 (MY) |
+  | slice 0 (R0)     ports |  top block, 78.03 um | ports     slice 2 (MY) |
   |                        |  hubs 0 and 2        |                        |
   |                        +----------------------+                        |
   |                        |  re-rank partition   |                        |
-  +------------------------+  174.15 um,          +------------------------+
+  +------------------------+  171.45 um,          +------------------------+
   | slice 1 (MX)           |  data ports north,   |         slice 3 (R180) |
   |                        |  clock pin south     |                        |
   |                        +----------------------+                        |
@@ -431,7 +431,7 @@ and the PLL region at the south. The partitions abut the centre column with no c
   |                        |  ring, clock root,   |                        |
   |                        |  hubs 1 and 3        |                        |
   +------------------------+----------------------+------------------------+
-     174.96 x 149.85 um        99.792 um wide          174.96 x 149.85 um
+     173.664 x 150.93 um      105.408 um wide         173.664 x 150.93 um
                   south edge: clk_ref beside the PLL, mid-south
 
 Footprints
@@ -456,25 +456,25 @@ added.
      - 9,267
      - (3,714 + 333 scan) x 1.08 = 4,371
      - 26,227 at 52%
-     - 174.96 x 149.85 = 26,219
+     - 173.664 x 150.93 = 26,211
      - 52.0%
    * - re-rank
      - 6,320
      - (2,478 + 182 scan) x 1.08 = 2,873
      - 17,679 at 52%
-     - 99.792 x 174.15 = 17,379
-     - 52.9%
+     - 105.408 x 171.45 = 18,072
+     - 50.9%
    * - top block and PLL region
      - 2,600
-     - 3,706 placed, hubs aside
-     - 11,678 at 54%, plus the 1,280 ring
-     - 99.792 x 125.55 = 12,529, less the 1,280 ring
-     - 56.1%
+     - 4,363 placed, hubs included
+     - 12,894 at 54%, plus the 1,280 ring
+     - 105.408 x 130.41 = 13,746, less the 1,280 ring
+     - 55.9%
    * - die
      -
      -
      -
-     - 449.712 x 299.70 = 134,779
+     - 452.736 x 301.86 = 136,662
      -
 
 The SRAM areas are the macro sums of the Memories table. The slice holds 2 code SRAMs
@@ -484,23 +484,24 @@ SRAMs (5,618) and the list SRAM (702). The top holds the six crossing SRAMs (1,5
 
 The sizes are chosen in this order:
 
-#. Four slices around the centre column make a 1.5:1 die without channels when two slice widths
-   and the column width equal three slice heights. The slice needs about 26,230 um\ :sup:`2`,
-   and the column must hold the re-rank and the top at their targets. This gives the slice
-   174.96 x 149.85 um (405 sites of 0.432 um by 555 rows of 0.27 um).
-#. The column is 449.712 - 2 x 174.96 = 99.792 um wide (231 sites) and 299.70 um high. The die is
-   449.712 x 299.70 um, 1.501:1.
-#. The re-rank was sized from its first synthesis (2,335 um\ :sup:`2` of cells, 17,380
-   um\ :sup:`2` at 52%), which gives 174.15 um (645 rows) at the column width. It has grown
-   since to the 2,478 um\ :sup:`2` of the table, which puts it at 52.9%.
+#. The top is sized first, because it leaves no freedom elsewhere. Its placement with the hub
+   stage reported 4,363 um\ :sup:`2` of cells and taps, which with its SRAMs and the PLL needs
+   12,894 um\ :sup:`2` at 54%, or 14,174 um\ :sup:`2` of centre column with the ring.
+#. The re-rank cannot be shorter than 171.45 um (635 rows), because two query SRAMs of 84 um are
+   stacked with a halo (170.05 um) and one row is kept at each end.
+#. Four slices around the centre column make a 1.5:1 die without channels when the die is two
+   slice heights tall and two slice widths plus the column wide. With the slice at 26,230
+   um\ :sup:`2` (52%) and the column holding the re-rank and the top, this gives the slice
+   173.664 x 150.93 um (402 sites of 0.432 um by 559 rows of 0.27 um) and the column
+   105.408 um (244 sites). The die is 452.736 x 301.86 um, 1.4998:1.
+#. At the column width the re-rank stands at 50.9%, which is within the tolerance of 3 points.
 #. The PLL region is 52.38 um high. It holds the 44 um ring block with a band of 8.38 um above
    it, where the nets of slices 1 and 3 turn and their hubs sit.
-#. The top block takes the remaining 299.70 - 174.15 - 52.38 = 73.17 um.
+#. The top block takes the remaining 301.86 - 171.45 - 52.38 = 78.03 um.
 
-The top's trial placement, run on stand-in abstracts of the partitions and before the hubs were
-added, reported 3,706 um\ :sup:`2` of cells and taps and a utilization of 56.1%. The hubs add
-489 um\ :sup:`2` of synthesized cells (3,086 to 3,575 um\ :sup:`2`), so the next placement is
-expected at about 60%, which is above the target.
+The earlier outlines (slice 174.96 x 149.85 um, re-rank 99.792 x 174.15 um, top block 73.17 um)
+were derived before the hub stage. With the hubs the top reached 61.9%, and its block was about
+80% full with the core controller fenced in it (``runs/top_placement.rst``).
 
 Synthesized cell density
 ------------------------
@@ -542,17 +543,17 @@ north edge and its clock pin on its south edge.
 The nets for slices 1 and 3 (fill bus, bound, candidate link and command, about 350 each) and the
 clock trunk cross the re-rank on M7. M7 is the top's only layer over a partition, and it runs
 north-south, so no top net can turn over a partition. The nets end at the hubs of slices 1 and 3
-in the PLL region, beside the ring. The 99.792 um column gives 1,559 M7 tracks, so the 700 nets
-take about 45% of them before the top's M7 straps. The trial global routes of the top on stand-in
+in the PLL region, beside the ring. The 105.408 um column gives 1,647 M7 tracks, so the 700 nets
+take about 43% of them before the top's M7 straps. The trial global routes of the top on stand-in
 abstracts still overflow, so this share has not been confirmed by a clean route. The router's pins
-lie within the top block's 99.792 um of north edge, on M5 and M7.
+lie within the top block's 105.408 um of north edge, on M5 and M7.
 
 Inside a slice the dimension split of the memories gives two vertical logic spines of about
 36.5 um. Spine A handles dimensions 0 to 127 of a chunk. It lies between the first code SRAM at
 the west edge (MY, pins east) and the column of query SRAMs 0 and 1 (R0, pins west). Spine B
 handles dimensions 128 to 255 and lies between the column of query SRAMs 2 and 3 (MY, pins east)
 and the second code SRAM at the east edge (R0, pins west). The two query columns stand back to
-back in the middle, one halo apart, and are 95.65 um tall. The band of 51.6 um above them holds
+back in the middle, one halo apart, and are 95.65 um tall. The band of 52.7 um above them holds
 the fill decode, the bound table, the estimator, the filter and the candidate FIFO next to the
 ports. The factor table sits on the middle line at the foot of that band, facing east. The script
 ``flow/slice/macros.tcl`` places the SRAMs with a 2 um halo.
@@ -560,7 +561,7 @@ ports. The factor table sits on the middle line at the foot of that band, facing
 In the re-rank (``flow/rerank/macros.tcl``) query SRAMs 0 and 1 are stacked in the west column
 (MY, pins east) and 2 and 3 in the east column (R0, pins west). The datapath spine between them is
 66.35 um wide and reads all four in one cycle. The two stacked SRAMs take 170.05 um of the
-174.15 um height, so the list SRAM stands in the spine at the north end, against the east column
+171.45 um height, so the list SRAM stands in the spine at the north end, against the east column
 with its pins west, under the bound and result ports.
 
 In the top block the crossing SRAMs sit in facing pairs under the north-edge pins they serve, with

@@ -108,6 +108,15 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      -
      - 4,363 (placed)
      - ``top_placement.rst``
+   * - top, third floorplan, run 6 (stand-ins)
+     - trial global route
+     - -27.9
+     - -260
+     -
+     - 68,376
+     -
+     - 4,305 (placed)
+     - ``top_placement.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.

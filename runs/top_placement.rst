@@ -105,3 +105,66 @@ intends, at 31% of the tracks (the plan estimated about 60% for 700 nets). The a
 also been inside their full-area blockage; ``flow/top/abstract.tcl`` now leaves each pin and one
 spacing open. The remaining overflow is on M6 inside slices 0 and 1 within 12 um of the centre
 column and beside the PLL ring. Detailed routing of the top has not been run.
+
+Third floorplan: a wider centre column
+--------------------------------------
+
+The outlines were derived again from the top's need with the hubs (``doc/spec.rst``, Floorplan).
+The slice is now 173.664 x 150.93 um, the re-rank 105.408 x 171.45 um, and the die 452.736 x
+301.86 um, with a top block of 78.03 um. Every fence and hub box in ``flow/top/fences.tcl`` is
+computed from the placed re-rank, PLL and SRAMs. The core controller is one rectangle in the south
+of the top block, hubs 0 and 2 stand in 9 um columns at its west and east edges, and hubs 1 and 3
+in the corners of the PLL region. All runs used stand-in views of the partitions on the new
+outlines, so their slacks are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - utilization
+     - cells
+     - SLVT
+     - WNS
+     - TNS
+     - trial global route overflow
+   * - 5
+     - 55.4%
+     - 26,976
+     - 4.9%
+     - -501.7 ps
+     - -202.3 ns
+     - not run
+   * - 6, timing repair after legalization
+     - 55.4%
+     - 27,027
+     - 6.3%
+     - -27.9 ps
+     - -0.26 ns
+     - 68,376
+   * - 7, lanes beside the outer SRAMs
+     - 56.0%
+     - 27,321
+     - 7.3%
+     - -36.6 ps
+     - -1.89 ns
+     - 100,045
+
+Run 5 missed on unsized gates at high fanout, since nothing repaired timing before the tree::
+
+    u_cross_read_data.u_read_gray_sync.q[5] -> flags[31]        -501.7 ps, 15 levels
+    u_core.u_cand.link_valid[2] -> u_fill.factor_quarter[0][77] -323.4 ps, AO21x1 at fanout 20
+
+``flow/top/place.tcl`` now runs ``repair_timing -setup`` after legalization and legalizes again.
+Run 6 meets the placed target and ``scripts/check_top_floorplan.tcl`` passes on it.
+
+Run 6's trial global route overflowed by 68,376 (M6 27,228, M4 12,746, M2 12,267, M3 7,745,
+M5 4,680, M7 3,710), with 16,739 / 15,132 (horizontal / vertical) in the top block, 7,179 / 651
+over the re-rank, 28 / 4 in the PLL region and 117 / 9 in the keep-out ring. 388 nets cross the
+re-rank, all on M7, at 25% of its free tracks. Run 7 opened a 6 um lane between each slice edge
+and its outer SRAM pair for hubs 0 and 2. The overflow at the west slices fell, but the total
+rose to 100,045, so the congestion lies in the top block itself (the fenced core beside the
+fabric band), and the lane was taken out again. The clock, the fabric clock and scan enable were
+routed as plain nets in the trial, and their share was not measured.
+
+Legalization still moves cells up to 118 um into the fence. Sharing the hubs' fill registers
+between slice pairs (about 400 flops) has not been made.

@@ -42,7 +42,7 @@ echo "== function checks of the three levels, side by side"
 start=$SECONDS
 declare -A jobs
 for level in top slice rerank; do
-  signoff run "signoff/flurries_$level.toml" --only lock,design,bench,mutants -j 4 \
+  signoff run "signoff/flurries_$level.toml" --only lock,design,bench,coverage,mutants -j 4 \
     --out "$out/signoff-$level-function" > "$out/function-$level.log" 2>&1 &
   jobs[$level]=$!
 done

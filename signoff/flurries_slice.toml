@@ -45,3 +45,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into two chains by location after placement, while the RTL leaves scan_in unread and ties scan_out low"
+
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["cand_data[39]"]
+reason = "the spare bit of the candidate word is 0 by the interface definition"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode selects the test clock and the PLL bypass at the top, and the slice is scanned through scan_en alone"

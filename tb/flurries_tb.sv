@@ -230,6 +230,7 @@ module flurries_tb;
 
   // report the verdict once
   bit finished = 0;
+  bit bench_ready = 0;
 
   task automatic finish_run();
     int count;
@@ -971,20 +972,97 @@ module flurries_tb;
     $display("%0t run %s, seed %0d, fabric period %0t, reference phase %0t", $realtime, test_name, seed, fabric_period,
              ref_phase);
 
-    case (test_name)
-      "workload": test_workload();
-      "ties": test_ties();
-      "flood": run_case("flood", 150000.0);
-      "stalls": test_stalls();
-      "errors": test_errors();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "reset_phases": test_reset_phases();
-      "reconfig": test_reconfig();
-      "powerup": test_powerup();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "ties", "flood", "stalls", "errors", "core_reset", "fabric_reset",
+                            "reset_phases", "reconfig", "powerup"})) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_run();
+    end
+    bench_ready = 1;
+  end
+
+  // One process a run
+  //
+  // Each run has an initial block of its own, because Verilator turns one initial block with
+  // every run inlined into a single coroutine whose lambdas overflow GCC's numbering in the
+  // coverage build.
+  initial begin : run_workload
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : run_ties
+    wait (bench_ready);
+    if (test_name == "ties") begin
+      test_ties();
+      finish_run();
+    end
+  end
+
+  initial begin : run_flood
+    wait (bench_ready);
+    if (test_name == "flood") begin
+      run_case("flood", 150000.0);
+      finish_run();
+    end
+  end
+
+  initial begin : run_stalls
+    wait (bench_ready);
+    if (test_name == "stalls") begin
+      test_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin : run_errors
+    wait (bench_ready);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_run();
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (bench_ready);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_fabric_reset
+    wait (bench_ready);
+    if (test_name == "fabric_reset") begin
+      test_fabric_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_phases
+    wait (bench_ready);
+    if (test_name == "reset_phases") begin
+      test_reset_phases();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reconfig
+    wait (bench_ready);
+    if (test_name == "reconfig") begin
+      test_reconfig();
+      finish_run();
+    end
+  end
+
+  initial begin : run_powerup
+    wait (bench_ready);
+    if (test_name == "powerup") begin
+      test_powerup();
+      finish_run();
+    end
   end
 
 endmodule

@@ -32,6 +32,11 @@ foreach pin $macro_pins {
 puts "cts: [llength $macro_pins] SRAM clock pins held off the tree"
 
 # Build the tree
+#
+# The tree is sized at the slow corner only. One leaf of the slice reached
+# 67 ps at the typical corner against a limit of 60, so the slow corner is
+# held to 60 ps on clock nets.
+set_max_transition -clock_path 0.060 [all_clocks]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 

@@ -20,13 +20,13 @@ include flow/common/synth.mk
 #
 # The first synthesis gives 2,335 um2 of cells. With 182 um2 more for the
 # scan flops, 8% for the tree and hold repair and 6,320 um2 of SRAMs, the
-# re-rank needs 9,040 um2, or 17,380 um2 at 52%. The re-rank is the centre
-# column of the die, so its width follows from the slices and the 1.5:1
-# aspect, and its height leaves the rest of the column to the top at 54%:
-# 99.792 x 174.15 um (231 sites of 0.432 um by 645 rows). Two query SRAMs
-# stacked with a halo take 170.05 um, so the list SRAM stands in the spine.
-export DIE_AREA = 0 0 99.792 174.15
-export CORE_AREA = 0 0.27 99.792 173.88
+# re-rank needs 9,040 um2. Two query SRAMs of 84 um stacked with a halo take
+# 170.05 um, and one row at each end keeps the edge rails inside the die,
+# so the height is 171.45 um (635 rows). The re-rank is the centre column
+# of the die, whose width the top sets at 105.408 um (244 sites of
+# 0.432 um), so the re-rank stands at about 51% instead of 52%.
+export DIE_AREA = 0 0 105.408 171.45
+export CORE_AREA = 0 0.27 105.408 171.18
 
 # SRAMs
 export FLOORPLAN_MACROS_TCL = flow/rerank/macros.tcl
@@ -47,9 +47,10 @@ export PLACE_DENSITY = 0.62
 
 # Clock tree and repair
 #
-# Hold is repaired 15 ps past zero at the fast corner, for the spread
-# between the flow's estimate and the extracted layout.
-export HOLD_MARGIN = 15
+# Hold is repaired 25 ps past zero at the fast corner. At 15 ps the routed
+# re-rank kept only 0.5 ps, and flat timing over both levels reads hold
+# inside a block 4 to 6 ps worse than the block alone.
+export HOLD_MARGIN = 25
 
 # Global route
 #

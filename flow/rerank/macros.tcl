@@ -55,15 +55,16 @@ foreach bank {0 1 2 3} {
 #
 # The bank columns take the full height, so the list SRAM stands in the
 # spine against the east column, pins west, under the bound and result ports.
-# It stands one M4 pitch below the core edge, because place_macro rounds its
-# position to the pin tracks.
+# It stands 8.64 um (32 rows) below the core edge. With the SRAM against
+# the edge, the ports' nets had only M5 and M6 over it and global route
+# overflowed between its north edge and the ports.
 set list_master [[lindex $lists 0] getMaster]
 set list_width [expr {[$list_master getWidth] / double($dbu)}]
 set list_height [expr {[$list_master getHeight] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 set list_west [expr {$east_column - $spacing - $list_width}]
-set m4_pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
-set list_south [expr {$core_north - $list_height - $m4_pitch}]
+set list_south [expr {$core_north - $list_height - 8.64}]
 place_macro -macro_name [[lindex $lists 0] getName] -location [list $list_west $list_south] -orientation R0
-puts [format "macros: 5 SRAMs placed, spine %.2f um, %.2f um beside the list SRAM" \
-    [expr {$east_column - $core_west - $bank_width}] [expr {$list_west - $core_west - $bank_width}]]
+puts [format "macros: 5 SRAMs placed, spine %.2f um, %.2f um beside the list SRAM, %.2f um over it" \
+    [expr {$east_column - $core_west - $bank_width}] [expr {$list_west - $core_west - $bank_width}] \
+    [expr {$core_north - $list_south - $list_height}]]

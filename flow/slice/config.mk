@@ -22,15 +22,16 @@ include flow/common/synth.mk
 #
 # The synthesis at LANES = 1 gives 3,720 um2 of cells. With 333 um2 more
 # for the scan flops, 8% for the tree and hold repair and 9,267 um2 of SRAMs,
-# the slice needs 13,640 um2, or 26,240 um2 at 52%. Four slices around the
-# centre column make a 1.5:1 die without channels when two slice widths and
-# the re-rank width equal three slice heights. With the top's column at 54%
-# this gives 174.96 x 149.85 um (405 sites of 0.432 um by 555 rows). The
-# columns of two query SRAMs are 95.65 um tall and leave a band of 51.6 um at
-# the north end. One row at each end of the core keeps the edge rails inside
-# the die.
-export DIE_AREA = 0 0 174.96 149.85
-export CORE_AREA = 0 0.27 174.96 149.58
+# the slice needs 13,640 um2, or 26,230 um2 at 52%. Four slices around the
+# centre column make a 1.5:1 die without channels, so the die is two slice
+# heights tall and two slice widths plus the centre column wide. The column
+# is 105.408 um, because the top needs about 14,170 um2 of it beside the
+# 171.45 um re-rank. This gives 173.664 x 150.93 um (402 sites of 0.432 um
+# by 559 rows) and a die of 452.736 x 301.86 um. The columns of two query
+# SRAMs are 95.65 um tall and leave a band of 52.7 um at the north end. One
+# row at each end of the core keeps the edge rails inside the die.
+export DIE_AREA = 0 0 173.664 150.93
+export CORE_AREA = 0 0.27 173.664 150.66
 
 # SRAMs
 export FLOORPLAN_MACROS_TCL = flow/slice/macros.tcl

@@ -128,22 +128,69 @@ proc fence_check {boxes} {
     }
 }
 
-# The top block spans x 174.96 to 274.752 above the re-rank (y 226.53). The
-# read SRAMs' halos start at y 255.86 and the stream SRAMs' at 261.52, and
-# the slices' port bands reach from y 263.68 (north) and up to 35.95 (south).
-# The PLL's ring leaves 23.9 um free on both sides of the PLL region.
-set core_boxes {
-    {188.568 226.53 261.684 255.69}
-    {174.96 226.53 188.568 238.95}
-    {261.684 226.53 274.752 232.47}
-    {205.8 255.69 215.28 293.49}
+# Find the top block and the PLL region
+#
+# The top block is the column above the re-rank, the PLL region the column
+# below it. The fabric side keeps the band of the crossing SRAMs and their
+# halos under the north pins. The core takes the south of the top block
+# between two edge columns, which hold the hubs of slices 0 and 2. The hubs
+# of slices 1 and 3 take the corners of the PLL region, clear of the ring.
+proc fence_um {value} {
+    return [expr {$value / double($::fence_dbu)}]
 }
-set hub_boxes {
-    u_hub0 {174.96 238.95 188.568 261.36 west}
-    u_hub1 {174.96 2.16 188.568 36.18 west}
-    u_hub2 {261.684 232.47 274.752 255.69 east}
-    u_hub3 {261.144 2.16 274.752 36.18 east}
+set rerank_box [[$block findInst u_rerank] getBBox]
+set column_west [fence_um [$rerank_box xMin]]
+set column_east [fence_um [$rerank_box xMax]]
+set top_south [fence_um [$rerank_box yMax]]
+set pll_north [fence_um [$rerank_box yMin]]
+set sram_south [fence_um [[$block getDieArea] yMax]]
+foreach inst [$block getInsts] {
+    if {[string match fakeregfile* [[$inst getMaster] getName]]} {
+        set sram_south [expr {min($sram_south, [fence_um [[$inst getBBox] yMin]] - $::env(MACRO_HALO))}]
+    }
 }
+
+# Size the hub columns
+#
+# The hubs of slices 0 and 2 take columns of 9 um at the block's west and east
+# edges, full height up to the SRAM halos (354 registers, one cell width
+# apart, three a row). The core stops 2 um short of the halos, so that the
+# fabric side has rows beside every SRAM pin.
+set hub_width 9.0
+set hub_south $top_south
+set core_north [expr {$sram_south - 2.0}]
+set core_boxes [list \
+    [list [expr {$column_west + $hub_width}] $top_south [expr {$column_east - $hub_width}] $core_north]]
+
+# Widen the core's bounding box
+#
+# The global placer sizes a region by its bounding box and charges it with
+# 2,291 um2 of fixed area, which a fence of 2,800 um2 cannot hold (GPL-0301).
+# A strip four sites wide up the middle of the block, between the stream and
+# read SRAM pairs, stretches the box to the north edge and takes few cells.
+set stream_east $column_west
+set read_west $column_east
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq "fakeregfile_64x64"} {
+        set stream_east [expr {max($stream_east, [fence_um [[$inst getBBox] xMax]])}]
+    } elseif {$master_name eq "fakeregfile_128x64"} {
+        set read_west [expr {min($read_west, [fence_um [[$inst getBBox] xMin]])}]
+    }
+}
+set strip_west [expr {0.054 * round(($stream_east + $read_west) / 2.0 / 0.054)}]
+lappend core_boxes [list $strip_west $core_north [expr {$strip_west + 0.216}] \
+    [expr {[fence_um [[$block getDieArea] yMax]] - 2.0}]]
+set pll_box [[$block findInst u_pll] getBBox]
+set ring_west [expr {[fence_um [$pll_box xMin]] - 8.0}]
+set ring_east [expr {[fence_um [$pll_box xMax]] + 8.0}]
+set hub_boxes [list \
+    u_hub0 [list $column_west $hub_south [expr {$column_west + $hub_width}] $sram_south west] \
+    u_hub1 [list $column_west 2.16 [expr {min($ring_west, $column_west + 13.5)}] 36.18 west] \
+    u_hub2 [list [expr {$column_east - $hub_width}] $hub_south $column_east $sram_south east] \
+    u_hub3 [list [expr {max($ring_east, $column_east - 13.5)}] 2.16 $column_east 36.18 east]]
+puts [format "fences: top block from %.3f, SRAM halos from %.3f, core to %.3f, hubs from %.3f" \
+    $top_south $sram_south $core_north $hub_south]
 fence_check $core_boxes
 if {[info exists ::env(TOP_CORE_FENCE)] && !$::env(TOP_CORE_FENCE)} {
     puts "fences: no core fence"
@@ -155,8 +202,9 @@ if {[info exists ::env(TOP_CORE_FENCE)] && !$::env(TOP_CORE_FENCE)} {
 #
 # A small fence beside a large one makes the global placer diverge (its
 # fixed area exceeds the fence), so the hub registers are placed directly.
-# Each goes to the row nearest its slice pin, filled from the slice's edge,
-# and stays fixed through global placement.
+# Each goes to the row nearest its slice pin, filled from the slice's edge
+# with half a register's width between neighbours for the hub's gates, and
+# stays fixed through global placement.
 proc hub_place {name box} {
     global block fence_members fence_dbu
     lassign $box west south east north side
@@ -215,7 +263,7 @@ proc hub_place {name box} {
         set y [expr {$south + $row * $row_height}]
         $inst setLocation [expr {round($x * $fence_dbu)}] [expr {round($y * $fence_dbu)}]
         $inst setPlacementStatus FIRM
-        lset row_fill $row [expr {$used + $cell_width * 2.0}]
+        lset row_fill $row [expr {$used + $cell_width * 1.5}]
     }
     puts [format "fences: %s %d registers placed in %.1f x %.1f um" $name [llength $targets] \
         $width [expr {$north - $south}]]

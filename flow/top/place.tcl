@@ -48,6 +48,16 @@ repair_design
 fence_adopt
 detailed_placement -max_displacement {1000 400}
 
+# Size up the slow paths
+#
+# Global placement leaves x1 gates driving fanouts of 10 to 20 on the
+# crossings' pointer logic and the fill path, so placed timing is repaired
+# here rather than first at the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 50 -max_passes 400
+fence_adopt
+detailed_placement -max_displacement {1000 400}
+
 # Drop the fences, because check_placement stops on a range error with them
 fence_release
 check_placement -verbose

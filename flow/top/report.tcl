@@ -55,4 +55,4 @@ report_checks -path_delay max -scenes slow -fields {fanout cap slew} -digits 1 >
 puts "report:\n[exec head -14 $report_file]"
 
 # Picture
-save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/3_place.png
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/3_place.png

@@ -18,13 +18,15 @@ abstracts := $(TOP_BUILD)/abstract
 #
 # A placed partition gives its abstract LEF and a Liberty model for each
 # corner. Until then a stand-in has the planned outline and a model of the
-# synthesized netlist without wires. The planned outlines take the placed
-# partitions' areas (slice 26,200 um2, re-rank 17,360 um2) and solve
-# 2 Ws + Wc = 3 Hs for a 1.5:1 die without channels, with the top's column
-# at 54%. Heights are whole rows (0.27 um), widths multiples of 0.432 um
-# (site and M5 pitch).
-STANDIN_AREA_slice := 0 0 174.96 149.85
-STANDIN_AREA_rerank := 0 0 99.792 174.15
+# synthesized netlist without wires. The outlines leave the top 13,746 um2 of
+# centre column, which holds its 6,963 um2 of cells, crossing SRAMs and PLL
+# at 55.9% beside the 1,280 um2 ring. The re-rank is 171.45 um tall, the least that holds two
+# stacked 256x128 SRAMs beside its spine, so the column is 105.408 um wide and
+# the slices follow from 2 Ws + Wc = 3 Hs for a 1.5:1 die without channels.
+# Heights are whole rows (0.27 um), widths multiples of 0.432 um (site and M5
+# pitch).
+STANDIN_AREA_slice := 0 0 173.664 150.93
+STANDIN_AREA_rerank := 0 0 105.408 171.45
 # STANDIN names partitions whose placed database is not to be used yet.
 STANDIN ?=
 placed_db = $(call partition_results,$(1))/3_place.odb

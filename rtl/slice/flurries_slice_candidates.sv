@@ -114,8 +114,18 @@ module flurries_slice_candidates #(
   assign room = 7'(outstanding[0]) + 7'(outstanding[1]) + 7'(LANES) <= 7'(DEPTH);
 
   // Checks
+  // Arm the checks at the first reset. Every register starts at an arbitrary value, and the
+  // slice can see its first clock edges before the reset reaches it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && checks_armed) begin
       assert (!push || fill_level != 6'(DEPTH));
       assert (credits <= 3'(CREDITS));
       assert (7'(outstanding[0]) + 7'(outstanding[1]) <= 7'(DEPTH));

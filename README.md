@@ -27,23 +27,27 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
 | total logic cells | about 116,000 | 143,913 at 1 lane | `runs/cell_counts.rst` |
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
-| top setup slack, placed, SS | WNS >= -47 ps | -442.3 ps, open (-341.5 ps before the hub stage) | `runs/top_placement.rst` |
+| top setup slack, placed, SS | WNS >= -47 ps | -27.9 ps on stand-in views of the partitions (estimate) | `runs/top_placement.rst`, run 6 |
 | slice setup / hold slack, routed | >= 0 | +8.3 / +11.1 ps (estimate) | `runs/partition_routing.rst` |
 | re-rank setup / hold slack, routed | >= 0 | +57.0 / +0.5 ps (estimate) | `runs/partition_routing.rst` |
-| die aspect, long edge north | 1.5:1 | 449.712 x 299.70 um (1.501:1) | `runs/top_placement.rst` |
-| utilization | 52% partitions, 54% top | slice 52.7%, re-rank 53.8% (routed), top 61.9%, open | `runs/partition_routing.rst`, `runs/top_placement.rst` |
+| die aspect, long edge north | 1.5:1 | 452.736 x 301.86 um (1.4998:1) | `doc/spec.rst`, Floorplan |
+| utilization | 52% partitions, 54% top | slice 51.6%, re-rank 50.6%, top 55.4% (placed on the new outlines) | `runs/partition_routing.rst`, `runs/top_placement.rst` |
 | SLVT share | at most 32% | slice 5.5%, re-rank 5.3%, top 11.0% (placed) | `runs/partition_placement.rst` |
 | channels | at most 12 um | none (partitions abut) | `runs/top_placement.rst` |
 | static IR drop | 0.6% partition, 1.4% top | slice 2.46%, re-rank 1.39%, open; top not measured | `signoff/pending` |
 | insertion delay from the PLL | at most 595 ps | partitions' own trees 254 ps (slice) and 204 ps (re-rank) mean; the top's tree is not built | `runs/partition_routing.rst` |
+| code coverage of the bench | 90% lines and branches | slice 98.7 / 97.7%, re-rank 98.9 / 96.5%, top 98.2 / 96.9% | signoff coverage check |
 | DRC, LVS, routing | no error | slice and re-rank pass; top not routed | `runs/partition_routing.rst` |
 
 ## Open
 
-* The top's placed timing and utilization: the hub registers do not fit the top block as drawn,
-  and the block must grow (`runs/top_placement.rst`). The top has no clock tree, routing or GDS.
-* The partitions' sign-off runs fail on the scan enable's slew, the IR drop, one clock pin's slew,
-  the re-rank's gate simulation, three structure entries and coverage (`signoff/pending`).
+* The top's trial global route overflows (68,376, mostly inside the top block), so the top has no
+  clock tree, routing or GDS yet (`runs/top_placement.rst`).
+* The partitions were moved to the outlines of the third floorplan derivation and placed there; their
+  routed figures in this table are still those of the previous outlines.
+* The partitions' sign-off runs fail on the scan enable's slew, the IR drop and one clock pin's
+  slew; the re-rank's gate simulation is to be run again after its cause was found in the bench's
+  random start (`signoff/pending`).
 * Mutant scores below the bar in the slice (17 of 30) and the re-rank (24 of 30); the top passes
   (`signoff/pending`).
 * Flat timing across the levels, the scan shift simulation and the hand-off views have not been run.

@@ -50,7 +50,12 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
   random start (`signoff/pending`).
 * Mutant scores below the bar in the slice (17 of 30) and the re-rank (24 of 30); the top passes
   (`signoff/pending`).
-* Flat timing across the levels, the scan shift simulation and the hand-off views have not been run.
+* The own scripts for insertion delay (`scripts/check_insertion.tcl`), flat timing
+  (`scripts/flat_timing.tcl` with `scripts/read_levels.tcl`), SLVT share (`scripts/check_vt.tcl`),
+  IR split (`scripts/check_ir.py`) and scan shift (`scripts/scan/run_scan.sh`) have been run only on
+  the partitions routed on the previous outlines (slice: insertion at most 312 ps from its pin, flat
+  func SS WNS +8.5 ps, two chains of 2,285 and 2,289 shifted through). They have no make target
+  yet, are not in CI, and have not been run across both levels, since the top is not routed.
 
 ## Choices made from the first results
 

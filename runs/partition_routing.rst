@@ -70,3 +70,38 @@ slice clock pin at 67 ps against 60 ps at the typical corner, the re-rank's gate
 assertion of the slice's candidate FIFO fires when the re-rank runs as its netlist, while the RTL
 passes), allow entries for three ports that the interface fixes or leaves unread, coverage (the
 coverage build of the bench stops in the C++ assembler) and the mutant scores.
+
+Partitions on the third outlines
+--------------------------------
+
+Both partitions were placed again on the outlines of the third floorplan derivation, with a denser
+grid (M5 straps every 2.7 um and M6 every 5.4 um, the M6 set centred on the core, M5 straps every
+1.08 um over each SRAM), a scan enable tree built by location (at most 24 sinks a leaf buffer), a
+clock slew cap of 60 ps and, in the re-rank, a hold margin of 25 ps and the list SRAM 8.64 um below
+the north core edge. Timing is from the flow's own reports at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice
+     - re-rank
+   * - placement
+     - 51.6%, WNS +134.7 ps (ideal clocks)
+     - 50.6%, WNS +102.9 ps
+   * - clock tree, scan stitching, repair
+     - WNS +7.0 ps, hold +15.0 ps, chains 2,291 and 2,283
+     - WNS +59.5 ps, hold +25.0 ps, chains 1,546 and 1,542
+   * - global route
+     - WNS -6.0 ps
+     - WNS +0.4 ps, hold +22.3 ps
+   * - final, flow extraction
+     - WNS +0.5 ps, hold -6.7 ps, 53%
+     - not reached (detailed route stopped by its 70 minute time limit)
+
+The slice's sign-off run on this layout failed (setup -9.2 ps, hold +0.9 ps, 14 checks passed); its
+failure lines, among them ir and electrical, have not been read, so it is not yet known whether the
+new grid and the scan enable tree removed the IR drop and slew misses. Its slack is worse than on
+the previous outline (+13.3 / +11.1 ps), and the cause has not been found. The re-rank has no
+routed database on the new outline. The figures of the previous outline stay in the tables above
+until both partitions are routed again.

@@ -95,3 +95,6 @@ include flow/top/top.mk
 
 # Own simulations: four-state reset and capture mode
 include scripts/xsim/xsim.mk
+
+# Own sign-off scripts: insertion delay, flat timing, SLVT, scan shift, IR split
+include scripts/checks.mk

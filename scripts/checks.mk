@@ -1,0 +1,44 @@
+# Own sign-off checks (LEVEL = slice, rerank or top)
+
+LEVEL ?= slice
+CORNER ?= SS
+CHECKS := build/checks
+level_results = build/flow/$(1)/results/asap7/flurries_$(1)/base
+check_inputs = CHECK_LEVEL=$(LEVEL) CHECK_CORNER=$(CORNER) \
+	CHECK_SLICE_NETLIST=$(call level_results,slice)/6_final.v \
+	CHECK_SLICE_SPEF=$(call level_results,slice)/6_final.spef \
+	CHECK_RERANK_NETLIST=$(call level_results,rerank)/6_final.v \
+	CHECK_RERANK_SPEF=$(call level_results,rerank)/6_final.spef \
+	CHECK_TOP_NETLIST=$(call level_results,top)/6_final.v \
+	CHECK_TOP_SPEF=$(call level_results,top)/6_final.spef
+scan_netlists = $(if $(filter top,$(LEVEL)),$(foreach name,top slice rerank,$(call level_results,$(name))/6_final.v),$(call level_results,$(LEVEL))/6_final.v)
+
+.PHONY: check-insertion check-flat check-vt check-scan check-ir
+
+check-insertion:
+	$(check_inputs) timeout 1800 sta -no_init -no_splash -threads 2 -exit scripts/check_insertion.tcl
+
+# One session for each mode and corner
+check-flat:
+	@mkdir -p $(CHECKS)/flat/$(LEVEL)
+	@status=0; for mode in func capture shift; do for corner in SS FF; do \
+	  echo "flat_timing: $(LEVEL) $$mode $$corner"; \
+	  $(check_inputs) CHECK_MODE=$$mode CHECK_CORNER=$$corner timeout 1800 \
+	    sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl \
+	    > $(CHECKS)/flat/$(LEVEL)/$$mode.$$corner.log 2>&1; \
+	  grep -E "^flat_timing: (RESULT|budget|FAIL|PASS)" $(CHECKS)/flat/$(LEVEL)/$$mode.$$corner.log \
+	    || echo "flat_timing: FAIL, $$mode $$corner did not finish"; \
+	  grep -q "^flat_timing: PASS" $(CHECKS)/flat/$(LEVEL)/$$mode.$$corner.log || status=1; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "flat_timing: PASS, $(LEVEL) in every mode and corner"; \
+	else echo "flat_timing: FAIL, $(LEVEL)"; exit 1; fi
+
+check-vt:
+	CHECK_LEVEL=$(LEVEL) CHECK_DESIGN=$(or $(DESIGN),$(call level_results,$(LEVEL))/6_final.v) \
+	tclsh scripts/check_vt.tcl
+
+check-scan:
+	scripts/scan/run_scan.sh $(LEVEL) $(CHECKS)/scan/$(LEVEL) $(scan_netlists)
+
+check-ir:
+	python3 scripts/check_ir.py $(LEVEL) $(or $(IR),build/signoff/flurries_$(LEVEL)/ir)

@@ -54,8 +54,8 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
   (`scripts/flat_timing.tcl` with `scripts/read_levels.tcl`), SLVT share (`scripts/check_vt.tcl`),
   IR split (`scripts/check_ir.py`) and scan shift (`scripts/scan/run_scan.sh`) have been run only on
   the partitions routed on the previous outlines (slice: insertion at most 312 ps from its pin, flat
-  func SS WNS +8.5 ps, two chains of 2,285 and 2,289 shifted through). They have no make target
-  yet, are not in CI, and have not been run across both levels, since the top is not routed.
+  func SS WNS +8.5 ps, two chains of 2,285 and 2,289 shifted through). They run as `make check-insertion`, `check-flat`, `check-vt`, `check-scan` and `check-ir`
+  (`LEVEL=slice|rerank|top`, `scripts/checks.mk`), are not in CI, and have not been run across both levels, since the top is not routed.
 
 ## Choices made from the first results
 
@@ -92,7 +92,7 @@ use and fails when a tool is missing.
 ## Building and testing
 
 The test command is `make ci` (`scripts/ci.sh`). It runs the model's own check, the four-state and
-capture simulations, `signoff run --only lock,design,bench,mutants` for every level, the slice
+capture simulations, `signoff run --only lock,design,bench,coverage,mutants` for every level, the slice
 through global placement with its floorplan and constraint checks, and `signoff run --early` on
 every level. It prints a closing line `N passed, N failed`.
 

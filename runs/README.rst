@@ -125,5 +125,8 @@ Commits behind the figures: the lane counts come from the RTL of commit ``49912d
 slice with ``LANES`` overridden); the partition placements on the final outlines and the top's
 first placements from ``bce12ce``; the partitions' routed runs and sign-off from the flow of
 ``d8e335b`` on the RTL of ``bce12ce``; the top's hub runs from ``7559463``; the bench figures
-(4,096, 32, 1,088, 32) from ``0ccb6a0``. No picture of the routed partitions was written: the
-committed pictures are the placed levels.
+(4,096, 32, 1,088, 32) from ``0ccb6a0``. The runs on the third outlines (the partitions' placements
+and routes, the top's runs 5 to 7) and the coverage figures come from the flow, bench and RTL of
+``ce9a595``, whose top RTL equals ``7559463``'s. No picture of a routed level was written: the
+committed pictures are the placed levels, the partitions on the third outlines and the top of
+run 6.

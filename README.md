@@ -16,7 +16,7 @@ and what is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`), on the RTL of commit `7559463` (the commit of each run is listed at the end of `runs/README.rst`).
+Figures come from the runs named beside them (records in `runs/`), on the RTL of commit `7559463`, or of `ce9a595` for the runs on the third outlines and the coverage figures (the commit of each run is listed at the end of `runs/README.rst`).
 Figures that rest on the kit's typical-only SRAM views are estimates.
 
 | target | specification | measured | run |

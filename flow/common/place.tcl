@@ -11,7 +11,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 puts "place: first pass, density $::env(PLACE_DENSITY)"
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/common/pins.tcl
-place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS)
+set pin_spacing {}
+if {[info exists ::env(PIN_MIN_DISTANCE)]} {
+    set pin_spacing [list -min_distance $::env(PIN_MIN_DISTANCE) -min_distance_in_tracks]
+}
+place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) {*}$pin_spacing
 
 # Place with timing
 puts "place: timing-driven pass"

@@ -38,6 +38,10 @@ export CLOCK_PIN_EDGE = south
 export PIN_HOR_LAYERS = M4
 export PIN_VER_LAYERS = M5
 
+# Keep the north ports three M5 tracks apart, so that the 561 ports spread
+# over 81 um of the edge instead of crowding above the list SRAM.
+export PIN_MIN_DISTANCE = 3
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

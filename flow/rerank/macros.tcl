@@ -55,15 +55,16 @@ foreach bank {0 1 2 3} {
 #
 # The bank columns take the full height, so the list SRAM stands in the
 # spine against the east column, pins west, under the bound and result ports.
-# It stands 8.64 um (32 rows) below the core edge. With the SRAM against
-# the edge, the ports' nets had only M5 and M6 over it and global route
-# overflowed between its north edge and the ports.
+# It stands 25.92 um (96 rows) below the core edge. Against the edge the
+# ports' nets had only M5 and M6 over it and global route overflowed, and
+# at 8.64 um the detailed router did not settle in the gap, where up to 52
+# ports on 5 um of edge turn west.
 set list_master [[lindex $lists 0] getMaster]
 set list_width [expr {[$list_master getWidth] / double($dbu)}]
 set list_height [expr {[$list_master getHeight] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 set list_west [expr {$east_column - $spacing - $list_width}]
-set list_south [expr {$core_north - $list_height - 8.64}]
+set list_south [expr {$core_north - $list_height - 25.92}]
 place_macro -macro_name [[lindex $lists 0] getName] -location [list $list_west $list_south] -orientation R0
 puts [format "macros: 5 SRAMs placed, spine %.2f um, %.2f um beside the list SRAM, %.2f um over it" \
     [expr {$east_column - $core_west - $bank_width}] [expr {$list_west - $core_west - $bank_width}] \

@@ -304,6 +304,35 @@ foreach name $clock_root_names {
 puts [format "fences: clock root of %d cells at %.2f um north of the PLL" [llength $clock_root_insts] \
     [expr {($root_y - [[[$block findInst u_pll] getBBox] yMax]) / double($fence_dbu)}]]
 
+# Keep the band over the ring for routing
+#
+# The nets between the two halves of the PLL region can only pass in the
+# band between the ring and the re-rank, so cells are kept out of it above
+# the ring, except for the clock root's row.
+if {[info exists ::env(TOP_BAND_BLOCKAGE)] && $::env(TOP_BAND_BLOCKAGE)} {
+    set band_south [expr {$root_y + [[[lindex $clock_root_insts 0] getMaster] getHeight]}]
+    set band [list [expr {round($ring_west * $fence_dbu)}] $band_south \
+        [expr {round($ring_east * $fence_dbu)}] [$rerank_box yMin]]
+    odb::dbBlockage_create $block {*}$band
+
+    # drop the taps under it, which the legalizer would flag
+    lassign $band band_west band_south band_east band_north
+    set dropped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] > $band_west && [$box xMin] < $band_east &&
+            [$box yMax] > $band_south && [$box yMin] < $band_north} {
+            odb::dbInst_destroy $inst
+            incr dropped
+        }
+    }
+    puts [format "fences: band over the ring kept free from %.2f to %.2f um, %d taps dropped" \
+        [fence_um $band_south] [fence_um $band_north] $dropped]
+}
+
 # Release the hub registers and the clock root to legalization
 proc hub_release {} {
     global fence_members clock_root_insts

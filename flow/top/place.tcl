@@ -19,8 +19,8 @@ source flow/top/fences.tcl
 # 0.85, phi coefficient 1.0). With the core fenced the cells outside the fence
 # diverged after an overflow of 0.40, so the placer stops there and
 # legalization takes the rest.
-set density 0.85
-set overflow 0.4
+set density [expr {[info exists ::env(TOP_PLACE_DENSITY)] ? $::env(TOP_PLACE_DENSITY) : 0.85}]
+set overflow [expr {[info exists ::env(TOP_PLACE_OVERFLOW)] ? $::env(TOP_PLACE_OVERFLOW) : 0.4}]
 puts "place: timing-driven pass, density $density, overflow $overflow"
 global_placement -timing_driven -density $density -overflow $overflow
 

@@ -111,7 +111,8 @@ $(top_results)/2_1_floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEFS) flow/top/floo
 		flow/top/pins.tcl flow/top/north_pins.txt
 	$(call top_stage,flow/top/floorplan.tcl)
 
-$(top_results)/2_4_pdn.odb: $(top_results)/2_1_floorplan.odb flow/top/pdn.tcl
+$(top_results)/2_4_pdn.odb: $(top_results)/2_1_floorplan.odb $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) \
+		flow/top/pdn.tcl
 	$(call top_stage,flow/common/taps.tcl)
 	$(call top_stage,flow/common/scan.tcl)
 	$(call top_stage,flow/top/pdn.tcl)

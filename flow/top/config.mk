@@ -58,13 +58,14 @@ export HOLD_MARGIN = 15
 
 # Global route
 #
-# The top block overflows in this floorplan, so the route is allowed to
-# finish congested and the detailed router is stopped after its first pass,
-# which leaves violations that the next floorplan has to remove.
+# The global router reports overflow over the partitions and the PLL ring,
+# where it has no capacity and the detailed router has to go round, so the
+# route is allowed to finish congested. The detailed router is stopped after
+# ten passes, so that a route that does not settle still gives a database.
 export ROUTE_OVER_BLOCKS = flurries_slice flurries_rerank
 export DETAIL_PLACE_MAX_DISPLACEMENT = 1000 400
 export GLOBAL_ROUTE_ALLOW_CONGESTION = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # Finishing
 #

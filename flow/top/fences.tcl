@@ -1,10 +1,10 @@
-# Top placement fences
+# Top placement regions
 
 # Label the cells
 #
 # Synthesis keeps a module's name only on its registers. A gate takes the
 # label of the registers it feeds when all of them carry one label, so the
-# gates between two fenced groups stay free.
+# gates between two hubs stay free.
 set fence_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set fence_names {u_core u_hub0 u_hub1 u_hub2 u_hub3}
 array unset fence_label
@@ -79,36 +79,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Draw the fences
-#
-# Each fence is sized for its cells at the density given, and every other
-# cell must fit outside the fences. The hubs of slices 0 and 2 sit under the
-# crossing SRAMs beside their slice's port band, those of slices 1 and 3 in
-# the PLL region beside theirs. The core takes the south of the top block
-# between them and the channels between the SRAMs stay for the fabric side.
-proc fence_create {name boxes} {
-    global block fence_members fence_dbu
-    set region [odb::dbRegion_create $block ${name}_fence]
-    $region setRegionType EXCLUSIVE
-    set area 0.0
-    foreach box $boxes {
-        lassign $box west south east north
-        odb::dbBox_create $region [expr {round($west * $fence_dbu)}] [expr {round($south * $fence_dbu)}] \
-            [expr {round($east * $fence_dbu)}] [expr {round($north * $fence_dbu)}]
-        set area [expr {$area + ($east - $west) * ($north - $south)}]
-    }
-    set group [odb::dbGroup_create $region ${name}_group]
-    set cell_area 0.0
-    foreach inst [dict get $fence_members $name] {
-        $group addInst $inst
-        set master [$inst getMaster]
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($fence_dbu * $fence_dbu)}]
-    }
-    puts [format "fences: %s %d cells, %.1f um2 in %.1f um2 (%.0f%%)" $name \
-        [llength [dict get $fence_members $name]] $cell_area $area [expr {100.0 * $cell_area / $area}]]
-}
-
-# Keep every fence clear of the partitions and the SRAM halos
+# Keep every hub box clear of the partitions and the SRAM halos
 proc fence_check {boxes} {
     global block fence_dbu
     set halo [expr {round($::env(MACRO_HALO) * $fence_dbu)}]
@@ -131,10 +102,9 @@ proc fence_check {boxes} {
 # Find the top block and the PLL region
 #
 # The top block is the column above the re-rank, the PLL region the column
-# below it. The fabric side keeps the band of the crossing SRAMs and their
-# halos under the north pins. The core takes the south of the top block
-# between two edge columns, which hold the hubs of slices 0 and 2. The hubs
-# of slices 1 and 3 take the corners of the PLL region, clear of the ring.
+# below it. The hubs of slices 0 and 2 take two edge columns of the top
+# block under the SRAM halos, those of slices 1 and 3 the corners of the
+# PLL region, clear of the ring.
 proc fence_um {value} {
     return [expr {$value / double($::fence_dbu)}]
 }
@@ -154,33 +124,9 @@ foreach inst [$block getInsts] {
 #
 # The hubs of slices 0 and 2 take columns of 9 um at the block's west and east
 # edges, full height up to the SRAM halos (354 registers, one cell width
-# apart, three a row). The core stops 2 um short of the halos, so that the
-# fabric side has rows beside every SRAM pin.
+# apart, three a row).
 set hub_width 9.0
 set hub_south $top_south
-set core_north [expr {$sram_south - 2.0}]
-set core_boxes [list \
-    [list [expr {$column_west + $hub_width}] $top_south [expr {$column_east - $hub_width}] $core_north]]
-
-# Widen the core's bounding box
-#
-# The global placer sizes a region by its bounding box and charges it with
-# 2,291 um2 of fixed area, which a fence of 2,800 um2 cannot hold (GPL-0301).
-# A strip four sites wide up the middle of the block, between the stream and
-# read SRAM pairs, stretches the box to the north edge and takes few cells.
-set stream_east $column_west
-set read_west $column_east
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {$master_name eq "fakeregfile_64x64"} {
-        set stream_east [expr {max($stream_east, [fence_um [[$inst getBBox] xMax]])}]
-    } elseif {$master_name eq "fakeregfile_128x64"} {
-        set read_west [expr {min($read_west, [fence_um [[$inst getBBox] xMin]])}]
-    }
-}
-set strip_west [expr {0.054 * round(($stream_east + $read_west) / 2.0 / 0.054)}]
-lappend core_boxes [list $strip_west $core_north [expr {$strip_west + 0.216}] \
-    [expr {[fence_um [[$block getDieArea] yMax]] - 2.0}]]
 set pll_box [[$block findInst u_pll] getBBox]
 set ring_west [expr {[fence_um [$pll_box xMin]] - 8.0}]
 set ring_east [expr {[fence_um [$pll_box xMax]] + 8.0}]
@@ -189,19 +135,13 @@ set hub_boxes [list \
     u_hub1 [list $column_west 2.16 [expr {min($ring_west, $column_west + 13.5)}] 36.18 west] \
     u_hub2 [list [expr {$column_east - $hub_width}] $hub_south $column_east $sram_south east] \
     u_hub3 [list [expr {max($ring_east, $column_east - 13.5)}] 2.16 $column_east 36.18 east]]
-puts [format "fences: top block from %.3f, SRAM halos from %.3f, core to %.3f, hubs from %.3f" \
-    $top_south $sram_south $core_north $hub_south]
-fence_check $core_boxes
-if {[info exists ::env(TOP_CORE_FENCE)] && !$::env(TOP_CORE_FENCE)} {
-    puts "fences: no core fence"
-} else {
-    fence_create u_core $core_boxes
-}
+puts [format "fences: top block from %.3f, SRAM halos from %.3f, hubs from %.3f" \
+    $top_south $sram_south $hub_south]
 
 # Place the hub registers by hand
 #
-# A small fence beside a large one makes the global placer diverge (its
-# fixed area exceeds the fence), so the hub registers are placed directly.
+# A small fence makes the global placer diverge (its fixed area exceeds the
+# fence), so the hub registers are placed directly.
 # Each goes to the row nearest its slice pin, filled from the slice's edge
 # with half a register's width between neighbours for the hub's gates, and
 # stays fixed through global placement.
@@ -309,29 +249,27 @@ puts [format "fences: clock root of %d cells at %.2f um north of the PLL" [lleng
 # The nets between the two halves of the PLL region can only pass in the
 # band between the ring and the re-rank, so cells are kept out of it above
 # the ring, except for the clock root's row.
-if {[info exists ::env(TOP_BAND_BLOCKAGE)] && $::env(TOP_BAND_BLOCKAGE)} {
-    set band_south [expr {$root_y + [[[lindex $clock_root_insts 0] getMaster] getHeight]}]
-    set band [list [expr {round($ring_west * $fence_dbu)}] $band_south \
-        [expr {round($ring_east * $fence_dbu)}] [$rerank_box yMin]]
-    odb::dbBlockage_create $block {*}$band
+set band_south [expr {$root_y + [[[lindex $clock_root_insts 0] getMaster] getHeight]}]
+set band [list [expr {round($ring_west * $fence_dbu)}] $band_south \
+    [expr {round($ring_east * $fence_dbu)}] [$rerank_box yMin]]
+odb::dbBlockage_create $block {*}$band
 
-    # drop the taps under it, which the legalizer would flag
-    lassign $band band_west band_south band_east band_north
-    set dropped 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[$box xMax] > $band_west && [$box xMin] < $band_east &&
-            [$box yMax] > $band_south && [$box yMin] < $band_north} {
-            odb::dbInst_destroy $inst
-            incr dropped
-        }
+# Drop the taps under it, which the legalizer would flag
+lassign $band band_west band_south band_east band_north
+set dropped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        continue
     }
-    puts [format "fences: band over the ring kept free from %.2f to %.2f um, %d taps dropped" \
-        [fence_um $band_south] [fence_um $band_north] $dropped]
+    set box [$inst getBBox]
+    if {[$box xMax] > $band_west && [$box xMin] < $band_east &&
+        [$box yMax] > $band_south && [$box yMin] < $band_north} {
+        odb::dbInst_destroy $inst
+        incr dropped
+    }
 }
+puts [format "fences: band over the ring kept free from %.2f to %.2f um, %d taps dropped" \
+    [fence_um $band_south] [fence_um $band_north] $dropped]
 
 # Release the hub registers and the clock root to legalization
 proc hub_release {} {
@@ -346,47 +284,4 @@ proc hub_release {} {
     foreach inst $clock_root_insts {
         $inst setPlacementStatus PLACED
     }
-}
-
-# Adopt new cells into the fence they lie in
-#
-# Buffers from repair_design join no group, so legalization would push them
-# out of a fence. A new cell placed inside a fence joins that fence's group.
-proc fence_adopt {} {
-    global block
-    set adopted 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        foreach region [$block getRegions] {
-            foreach box [$region getBoundaries] {
-                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                    [lindex [$region getGroups] 0] addInst $inst
-                    incr adopted
-                    break
-                }
-            }
-            if {[$inst getGroup] ne "NULL"} {
-                break
-            }
-        }
-    }
-    puts "fences: $adopted new cells adopted"
-}
-
-# Remove the fences once the cells are legal
-proc fence_release {} {
-    global block
-    foreach group [$block getGroups] {
-        foreach inst [$group getInsts] {
-            $group removeInst $inst
-        }
-        odb::dbGroup_destroy $group
-    }
-    foreach region [$block getRegions] {
-        odb::dbRegion_destroy $region
-    }
-    puts "fences: released"
 }

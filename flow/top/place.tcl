@@ -8,19 +8,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Fence the core and the hubs
+# Place the hubs and the clock root
 source flow/top/fences.tcl
 
 # Place with timing
 #
-# After the SRAM halos, the ring and the cut rows, the cells fill about 56%
-# of the rows the top has. Between an overflow of 0.15 and 0.22 the placer
-# diverged in every setting tried (routability on or off, density 0.65 to
-# 0.85, phi coefficient 1.0). With the core fenced the cells outside the fence
-# diverged after an overflow of 0.40, so the placer stops there and
-# legalization takes the rest.
-set density [expr {[info exists ::env(TOP_PLACE_DENSITY)] ? $::env(TOP_PLACE_DENSITY) : 0.85}]
-set overflow [expr {[info exists ::env(TOP_PLACE_OVERFLOW)] ? $::env(TOP_PLACE_OVERFLOW) : 0.4}]
+# With the core controller fenced under the crossing SRAMs (71% of its
+# fence), the cells there were packed solid and the trial global route
+# overflowed by 59,028, almost all of it in the fence. Unfenced at a target
+# density of 0.6 the core spreads over the top block and the trial route
+# overflows by 16,755, of which 62 in the top block; at 0.7 the top block
+# overflowed again (27,113). The placer still diverges below an overflow of
+# about 0.2, so it stops at 0.4 and legalization takes the rest.
+set density 0.6
+set overflow 0.4
 puts "place: timing-driven pass, density $density, overflow $overflow"
 global_placement -timing_driven -density $density -overflow $overflow
 
@@ -34,13 +35,11 @@ repair_design
 # Repair buffers on the nets across the re-rank can land over the partition,
 # up to 87 um from the nearest row, which is beyond the default search of 500
 # sites and 100 rows. The search is opened to the whole die (in um).
-fence_adopt
 detailed_placement -max_displacement {1000 400}
 
 # Repair the nets that legalization stretched
 estimate_parasitics -placement
 repair_design
-fence_adopt
 detailed_placement -max_displacement {1000 400}
 
 # Size up the slow paths
@@ -50,11 +49,8 @@ detailed_placement -max_displacement {1000 400}
 # here rather than first at the clock tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 50 -max_passes 400
-fence_adopt
 detailed_placement -max_displacement {1000 400}
 
-# Drop the fences, because check_placement stops on a range error with them
-fence_release
 check_placement -verbose
 
 # Connect the supplies of the new buffers

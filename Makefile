@@ -7,9 +7,17 @@ THREADS ?= 8
 # The platform's list plus the Q-output flops, which have no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
+# Thread count of each level's flow
+#
+# The detailed router's result depends on its thread count, so each level
+# runs at the count its recorded layout was made with.
+LEVEL_THREADS_slice := 4
+LEVEL_THREADS_rerank := 6
+LEVEL_THREADS_top := 8
+
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+	NUM_CORES=$(or $(LEVEL_THREADS_$(1)),$(THREADS)) DONT_USE_CELLS='$(DONT_USE)'
 stage = $(call orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 results = $(BUILD)/$(1)/results/asap7/flurries_$(1)/base
 
@@ -46,9 +54,10 @@ cts-slice cts-rerank: cts-%:
 route-slice route-rerank: route-%:
 	$(call stage,$*,flow/common/global_route.tcl)
 	$(call stage,$*,flow/common/route.tcl)
+	$(call stage,$*,flow/common/eco.tcl) CORNERS=typical
 
 finish-slice finish-rerank: finish-%:
-	$(call stage,$*,flow/common/finish.tcl)
+	$(call stage,$*,flow/common/finish.tcl) FINISH_INPUT=5_3_eco.odb
 	$(call orfs,$*) do-gds
 
 # Timing views and abstract for the top, one corner a session

@@ -128,7 +128,7 @@ marked planned has not been run yet.
      - In the top's placement the paths to slices 1 and 3 crossed the re-rank column in one cycle
        and failed setup by 341.5 ps.
      - serious
-     - One register stage (a hub) for every slice, with the stages of slices 1 and 3 fenced in the
+     - One register stage (a hub) for every slice, with the stages of slices 1 and 3 placed in the
        PLL region. The bound loop stays at 4 cycles, because the hub replaces the top's bound
        register on the way to the slices.
      - the top's placed timing (planned), and the ten bench runs with the hubs in place

@@ -561,13 +561,22 @@ ports. The factor table sits on the middle line at the foot of that band, facing
 In the re-rank (``flow/rerank/macros.tcl``) query SRAMs 0 and 1 are stacked in the west column
 (MY, pins east) and 2 and 3 in the east column (R0, pins west). The datapath spine between them is
 66.35 um wide and reads all four in one cycle. The two stacked SRAMs take 170.05 um of the
-171.45 um height, so the list SRAM stands in the spine at the north end, against the east column
-with its pins west, under the bound and result ports.
+171.45 um height, so the list SRAM stands in the spine against the east column with its pins west,
+25.92 um below the north edge, under the bound and result ports. The 561 north ports are kept
+three M5 tracks apart, so that they spread over about 81 um of the edge. With the list SRAM
+8.64 um below the edge and the ports two tracks apart, up to 52 ports on 5 um of edge turned west
+above the SRAM and the detailed router did not settle there (``runs/partition_routing.rst``).
 
 In the top block the crossing SRAMs sit in facing pairs under the north-edge pins they serve, with
 a 10 um logic strip between the two SRAMs of a pair. The stream-input pair is at the west end
 under the ``s_axis`` pins, and the two read-data pairs are at the east end under
-``m_axi_rdata``.
+``m_axi_rdata``. The hub registers are placed by script next to their slice pins, and the clock
+root is fixed over the PLL's ``clk_out`` pin. The core controller is not fenced. It is placed at a
+target density of 0.6 over the whole top block, and part of it lands in the PLL region beside the
+hubs of slices 1 and 3. The band between the ring and the re-rank is kept free of cells above the
+ring, because it is the only way between the two halves of the PLL region. With the core fenced
+under the crossing SRAMs, its cells were packed solid and the top's global route overflowed there
+(``runs/top_routing.rst``).
 
 
 Clock tree

@@ -145,3 +145,38 @@ routed with violations that are listed in ``signoff/pending``.
 Pictures of both routed partitions are ``pictures/slice_routed.png`` and
 ``pictures/rerank_routed.png``; the re-rank's unsettled corner is at the top of its picture, right
 of the list SRAM.
+
+Re-rank with its north ports spread
+-----------------------------------
+
+The router's markers of the six-pass route lay in a box of 30 x 15 um at the north edge, above
+and west of the list SRAM (3,350 markers at x 60 to 90 um, y 160 to 175 um). The ports there
+stood two M5 tracks apart, up to 52 on 5 um of edge, and the list SRAM left 8.64 um below them for
+their nets to turn west. Two changes were made together, because both act on the same corner:
+
+* The list SRAM moved to 25.92 um below the north edge (``flow/rerank/macros.tcl``).
+* The pin placer keeps the ports three M5 tracks apart (``PIN_MIN_DISTANCE``), so that the 561
+  ports spread over about 81 um of the edge, at most 35 on 5 um.
+
+The grid change of the slice (below) was made in the same pass, and the re-rank was routed again
+with it. Both routes are at six threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - six-pass route
+     - ports spread, list SRAM lowered
+   * - global route overflow
+     - 238 gcells at a derate of 0 (earlier outline)
+     - 0
+   * - detailed route, violations by pass
+     - 1,600 markers after six passes
+     - 6,174, 841, 651, 24, 2, 2, 0
+   * - flow's final report, setup / hold
+     - not reached
+     - +65.5 / +11.9 ps
+   * - floorplan to timing views
+     - over 2.5 hours (stopped)
+     - 22 minutes
+

@@ -80,6 +80,103 @@ yet.
 ``pictures/top_cts.png`` shows the top block after the clock tree (``make top-cts`` on the flow of
 ``bcd129e``): the core fence below the crossing SRAMs is filled edge to edge.
 
+Core placement without a fence
+------------------------------
+
+The congestion map of the global route above and a map of placed cell area in 5 um bins (a
+throwaway script on ``3_place.odb``) showed where the overflow came from. The core controller
+(13,481 cells, 2,003 um\ :sup:`2`) was fenced into the south of the top block at 71% of its fence,
+and the placer, whose target density is measured over the fence's bounding box, packed the
+middle of the fence solid (95 to 110% of every bin). Nearly all of the overflow sat there, not in
+the slices' port bands or at the crossing SRAMs.
+
+Placement settings were compared by the trial global route (``flow/top/route.tcl``, five extra
+iterations) on the partitions' final abstracts, one change at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core
+     - target density
+     - band over the ring
+     - WNS, placed (ps)
+     - overflow, all
+     - overflow, top block
+   * - B0
+     - fenced
+     - 0.85
+     - open
+     - -48.9
+     - 59,028
+     - 27,535
+   * - B1
+     - fenced
+     - 0.6
+     - open
+     - -18.8
+     - 94,898
+     - 48,860
+   * - B2
+     - free
+     - 0.6
+     - open
+     - -56.9
+     - 19,783
+     - 68
+   * - B3
+     - free
+     - 0.7
+     - open
+     - -72.5
+     - 48,043
+     - 27,113
+   * - B4
+     - free
+     - 0.6
+     - no cells
+     - -99.3
+     - 16,755
+     - 62
+
+Without the fence the core spreads over the whole top block at about 60%, and some of it moves
+into the PLL region beside the hubs of slices 1 and 3. In B2 that filled the band over the PLL ring
+(60 to 95%), which is the only way between the two halves of the PLL region, and 291 nets were
+routed across the ring itself. B4 keeps the band over the ring free of cells (a placement
+blockage, with the taps under it removed), so that the detailed router has the band to go round
+the ring. The rest of B4's overflow lies over the partitions and the ring, where the global router
+has no capacity and the detailed router cannot go. The top flow now places the core unfenced at a
+density of 0.6 with that band (``flow/top/place.tcl``, ``flow/top/fences.tcl``).
+
+A first attempt at B4 stopped in legalization, because the taps in the blocked band were not in
+legal rows any more::
+
+    [WARNING DPL-0004] Placed in rows check failed (32).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+First detailed route
+--------------------
+
+The top was taken again from its floorplan on the partitions' final abstracts with the unfenced
+core (flow of this pass). After the clock tree it stood at WNS -81.6 ps and hold +14.3 ps, and the
+global route overflowed by 18,468 instead of 92,196: 8,698 over the PLL ring, 3,419 over the slices
+beside the column, 1,190 in the PLL region, 1,090 over the re-rank and 67 in the top block. The
+repair on the routed estimate ended at WNS -69.8 ps and hold 0.0 ps.
+
+The detailed router stopped in its first pass, five minutes in::
+
+    Failed to find a path between pin  and source aps:
+    ( 312 210 5 ) (Idx) / ( 173622 2306 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net slice_bound_score\[37\] in worker of
+    routeBox ( 171570 0 ) ( 175560 3990 ).
+
+Seven nets failed the same way, all at slice ports on M6 at the west column edge. Each of these
+ports lies 40 to 70 nm from the end of one of the slice's M6 supply straps (``bound_score[11]`` of
+slice 1 at 2.29 to 2.32 um, the strap from 2.37 um), so the top's via and wire had no legal way
+into the port's opening. The slice's port mover kept ports only one spacing from the straps. The
+partitions now keep their ports 0.2 um from every strap (``PORT_STRAP_CLEARANCE``), which moved 24
+slice ports and 86 re-rank ports, and both were routed again from their global route.
+
 Not done
 --------
 

@@ -1,7 +1,7 @@
 # Finishing stage
 
 set ::clock_tree_built 1
-set input 5_2_route.odb
+set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_2_route.odb"}]
 source flow/common/open.tcl
 
 # Fill the rows

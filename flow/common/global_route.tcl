@@ -39,13 +39,26 @@ foreach bterm [$block getBTerms] {
 }
 
 proc blocked {shapes name x1 y1 x2 y2 gap} {
+    global supply_gap
     foreach shape $shapes {
         lassign $shape a1 b1 a2 b2 owner
-        if {$owner ne $name && $x1 < $a2 + $gap && $a1 < $x2 + $gap && $y1 < $b2 + $gap && $b1 < $y2 + $gap} {
+        set clearance [expr {$owner eq "supply" ? max($gap, $supply_gap) : $gap}]
+        if {$owner ne $name && $x1 < $a2 + $clearance && $a1 < $x2 + $clearance &&
+            $y1 < $b2 + $clearance && $b1 < $y2 + $clearance} {
             return 1
         }
     }
     return 0
+}
+
+# Keep a partition's ports clear of its strap ends
+#
+# The top reaches a partition port by a via inside the port's opening. A
+# port 50 nm from a slice's M6 strap left the top's detailed router no path
+# (DRT-0255), so partitions keep their ports PORT_STRAP_CLEARANCE um away.
+set supply_gap 0
+if {[info exists ::env(PORT_STRAP_CLEARANCE)]} {
+    set supply_gap [expr {round($::env(PORT_STRAP_CLEARANCE) * [$block getDbUnitsPerMicron])}]
 }
 
 set die [$block getDieArea]

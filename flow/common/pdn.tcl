@@ -38,8 +38,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAM supply pins lie on M4 across the whole macro. Each SRAM draws
 # several milliamps, so it gets M5 straps of its own every 1.08 um, which
 # give every M4 pin a via to each strap and each M6 strap over it.
-set halo $::env(MACRO_HALO)
-define_pdn_grid -name sram -voltage_domains CORE -macro -default -orient {R0 MY} -halo [list $halo $halo $halo $halo]
+#
+# The grid has no halo of its own. With the placement halo here, the core's
+# M5 straps began above the first row over a query SRAM column, whose VSS
+# rail then fed 68 um of cells from its ends and dropped 2.26%.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -orient {R0 MY} -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -37,6 +37,8 @@ export PIN_EDGE = north
 export CLOCK_PIN_EDGE = south
 export PIN_HOR_LAYERS = M4
 export PIN_VER_LAYERS = M5
+export PORT_STRAP_CLEARANCE = 0.2
+export ECO_CLOCK_SLEW = 60
 
 # Keep the north ports three M5 tracks apart, so that the 561 ports spread
 # over 81 um of the edge instead of crowding above the list SRAM.
@@ -58,18 +60,18 @@ export HOLD_MARGIN = 25
 
 # Global route
 #
-# The platform derates every layer by 25%. At 18% mean usage the re-rank
-# still overflowed in one spot (238 gcells, mostly M5) after 50 extra
-# iterations, and 59 at a derate of 10%. The spot lies between the list
-# SRAM and the north ports, where only M5 and M6 cross the SRAM. The derate
-# is dropped there and the detailed router is left to settle what remains.
+# The platform derates every layer by 25%. With the list SRAM against the
+# north edge the re-rank overflowed in one spot (238 gcells, mostly M5)
+# after 50 extra iterations, and 59 at a derate of 10%, so the derate is
+# dropped and the detailed router settles what remains.
 export GLOBAL_ROUTE_ADJUSTMENT = 0.0
 export GLOBAL_ROUTE_ALLOW_CONGESTION = 1
 
-# The detailed router left about 1,000 violations after 17 passes (2.5
-# hours), all within 20 um of the north ports beside the list SRAM, so it
-# is stopped after a fixed number of passes and the rest is listed.
-export DETAILED_ROUTE_END_ITERATION = 6
+# With the list SRAM 8.64 um below the edge the detailed router left about
+# 1,000 violations after 17 passes. With it 25.92 um below and the ports
+# spread, it ended clean after seven passes at six threads. The cap keeps a
+# route that does not settle from running for hours.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Finishing
 #

@@ -47,6 +47,8 @@ export PIN_BAND = 36
 export CLOCK_PIN_EDGE = east
 export PIN_HOR_LAYERS = M4 M6
 export PIN_VER_LAYERS = M5
+export PORT_STRAP_CLEARANCE = 0.2
+export ECO_CLOCK_SLEW = 60
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PARTITION_BUILD ?= $(or $(BUILD),build/flow)
 TOP_BUILD ?= $(PARTITION_BUILD)/top
-TOP_THREADS ?= $(or $(THREADS),4)
+TOP_THREADS := $(or $(LEVEL_THREADS_top),8)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
 orfs_level = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -153,6 +153,51 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      -
      -
      - ``top_routing.rst``
+   * - top, final abstracts, core fenced (B0)
+     - trial global route
+     - -48.9
+     - -1,814
+     -
+     - 59,028
+     -
+     -
+     - ``top_routing.rst``
+   * - top, core unfenced at 0.6, band over the ring free (B4)
+     - trial global route
+     - -99.3
+     -
+     -
+     - 16,755
+     -
+     -
+     - ``top_routing.rst``
+   * - re-rank, ports spread, list SRAM lowered, grid without halo, ports off the straps
+     - sign-off run (SIGNOFF PASS)
+     - +60.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 3,206
+     - ``partition_routing.rst``
+   * - slice, grid without halo, ports off the straps
+     - sign-off run (fails one clock pin slew, 64.7 ps)
+     - +8.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 4,412
+     - ``partition_routing.rst``
+   * - top, core unfenced, clock tree and scan
+     - detailed route (stopped, DRT-0255)
+     - -69.8 at global route
+     -
+     - 0.0
+     - 18,468
+     -
+     -
+     - ``top_routing.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.

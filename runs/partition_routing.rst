@@ -180,3 +180,54 @@ with it. Both routes are at six threads.
      - over 2.5 hours (stopped)
      - 22 minutes
 
+Slice grid and the ports at the strap ends
+------------------------------------------
+
+The slice's VSS drop of 2.26% sat on one rail: every cell of row 362 above the query SRAM columns
+read 15.8 mV (``ir/VSS.voltage.csv`` of the sign-off run). The SRAM grid had the placement halo of
+2 um, so the core's M5 straps began at 98.257 um (VDD) and about 98.5 um (VSS), while that row's VSS
+rail lies at 98.01 um. The rail had no via to any strap over the 68 um of the two query columns and
+was fed from its ends. With no halo on the SRAM grid (``flow/common/pdn.tcl``) the VSS strap begins
+at 97.987 um. The placement and the ports did not change, which was checked by comparing every port
+shape.
+
+The top's first detailed route then stopped on slice ports 40 to 70 nm from the ends of the
+slice's M6 straps (``top_routing.rst``). The port mover of the global route stage now keeps ports
+0.2 um from every strap, which moved 24 slice ports and 86 re-rank ports, and both partitions were
+routed again from their global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - slice, before
+     - slice, grid and ports
+     - re-rank, grid and ports
+   * - verdict
+     - FAIL, 23 passed
+     - FAIL, 26 passed (clocks)
+     - PASS, 27 passed
+   * - setup / hold (SS / FF)
+     - -9.2 / +0.2 ps
+     - +8.9 / +9.9 ps
+     - +60.2 / +12.3 ps
+   * - static IR drop, VDD / VSS
+     - 0.47% / 2.26%
+     - 0.42% / 0.41%
+     - 0.32% / 0.13%
+   * - power on the workload
+     - 59.8 mW
+     - 59.9 mW
+     - 40.9 mW
+   * - clock pin slew at TT (limit 60 ps)
+     - within
+     - 64.7 ps at one pin
+     - within
+
+The slice's one miss is the clock pin of ``chunk_sum[11]``, 34 um from its leaf buffer. The tree's
+slew cap had been written as 0.060 in an SDC whose unit is the ps, so it did nothing. The
+ECO stage tried the buffer's super-low threshold flavor (same layout, no new routing), which gave
+62.5 ps, and an x12 buffer, for which the detailed router crashed on the routed slice after a
+connectivity break on an untouched net. The cap now reads 60 ps and both partitions were taken
+again from the clock tree.
+

@@ -33,10 +33,11 @@ puts "cts: [llength $macro_pins] SRAM clock pins held off the tree"
 
 # Build the tree
 #
-# The tree is sized at the slow corner only. One leaf of the slice reached
-# 67 ps at the typical corner against a limit of 60, so the slow corner is
-# held to 60 ps on clock nets.
-set_max_transition -clock_path 0.060 [all_clocks]
+# The tree is sized at the slow corner only, so the slow corner is held to
+# the typical corner's limit of 60 ps on clock nets. The value is in the
+# SDC's ps. Written as 0.060, the cap did nothing, and one slice leaf with
+# a sink 34 um from its buffer reached 64.7 ps at the typical corner.
+set_max_transition -clock_path 60 [all_clocks]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 

@@ -31,8 +31,6 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
 }
 if {[dict size $slow_drivers] == 0} {
     puts "eco: every clock pin within $limit ps"
-    write_db $results/5_3_eco.odb
-    return
 }
 
 # Swap each driver to the super-low threshold flavor

@@ -115,7 +115,7 @@ assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 # global router dropped their rules one net a round, ten passes each, and
 # had not finished after 45 minutes.
 set fabric_net [[$block findBTerm clk_fabric] getNet]
-set_max_transition -clock_path 0.060 [all_clocks]
+set_max_transition -clock_path 60 [all_clocks]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -clk_nets [list [$south_net getName] [$north_net getName] [$fabric_net getName]] \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -10,12 +10,11 @@ fabric clock and a black-box PLL.
 
 ![Top level after global placement on the partitions' abstracts](runs/pictures/top_place.png)
 
-The design is **not signed off**. Both partitions are routed on the third floorplan and have a
-full sign-off run in every mode; the slice misses by one endpoint and its VSS drop, the re-rank
-also by its unsettled route beside the north ports. The top has its clock tree, scan chains and a
-global route that overflows by 92,196; its detailed route, GDS and sign-off run are not reached
-(`runs/top_routing.rst`). What is closed and
-what is open is listed below and in `signoff/pending`.
+The design is **not signed off**. The re-rank partition signs off (SIGNOFF PASS in every mode).
+The slice passes every check but one clock pin's slew, and is being taken again from its clock
+tree with the tree's slew cap corrected. The top reaches its detailed route on the partitions'
+final abstracts; its state is given below and in `runs/top_routing.rst`. What is closed and what
+is open is listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `0a57210`: the RTL in `rtl/` at that commit is the one every
 run of this pass was made from. A later RTL change needs a reason from a report, a review finding
@@ -23,8 +22,10 @@ or a failing test, named in its commit message.
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`), on the RTL of commit `7559463`, of `ce9a595` for the placements on the third outlines, and of `0a57210` (RTL) with the flow of `bcd129e` for the routed partitions, their sign-off runs, the coverage figures and the top's clock tree (the commit of each run is listed at the end of `runs/README.rst`).
-Figures that rest on the kit's typical-only SRAM views are estimates.
+Figures come from the runs named beside them (records in `runs/`). The partitions' routed figures
+and the top's runs of this pass come from the RTL of `0a57210` and the flow of `5acc658`; the
+commits behind earlier figures are listed at the end of `runs/README.rst`. Figures that rest on
+the kit's typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,39 +37,40 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
 | top setup slack, placed, SS | WNS >= -47 ps | -27.9 ps on stand-in views of the partitions (estimate) | `runs/top_placement.rst`, run 6 |
 | top setup / hold slack after the clock tree | >= 0 | -194.7 / +13.7 ps on the partitions' clock tree stage views (estimate) | `runs/top_routing.rst` |
-| slice setup / hold slack, routed | >= 0 | -9.2 / +0.2 ps, one endpoint (estimate) | sign-off run of the slice, `runs/partition_routing.rst` |
-| re-rank setup / hold slack, routed | >= 0 | -55.3 / +7.9 ps, two endpoints (estimate) | sign-off run of the re-rank, `runs/partition_routing.rst` |
+| slice setup / hold slack, routed | >= 0 | +8.9 / +9.9 ps (estimate) | sign-off run of the slice, `runs/partition_routing.rst` |
+| re-rank setup / hold slack, routed | >= 0 | +60.2 / +12.3 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/partition_routing.rst` |
 | die aspect, long edge north | 1.5:1 | 452.736 x 301.86 um (1.4998:1) | `doc/spec.rst`, Floorplan |
 | utilization | 52% partitions, 54% top | slice 51.6%, re-rank 50.6%, top 55.3% (placed on the third outlines) | `runs/partition_routing.rst`, `runs/top_routing.rst` |
 | SLVT share | at most 32% | slice 5.1%, re-rank 4.4% (routed), top 6.7% (placed) | `make check-vt`, `runs/top_routing.rst` |
 | channels | at most 12 um | none (partitions abut) | `runs/top_placement.rst` |
-| static IR drop | 0.6% partition, 1.4% top | slice VDD 0.47% / VSS 2.26%, re-rank VDD 0.33% / VSS 1.19% (estimates) | sign-off runs, `make check-ir` |
+| static IR drop | 0.6% partition, 1.4% top | slice VDD 0.42% / VSS 0.41%, re-rank VDD 0.32% / VSS 0.13% (estimates) | sign-off runs, `make check-ir` |
 | insertion delay from the PLL | at most 595 ps | partitions from their pins: slice 280 ps mean, 314.5 ps max; re-rank 227 / 259.5 ps; the top's tree reaches its own registers at up to 685 ps (estimates) | `make check-insertion`, `runs/top_routing.rst` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 17, re-rank 26 / 17, top 29 / 17 | signoff mutants check on the bench of `6d8290d` |
 | code coverage of the bench | 90% lines and branches | top 98.4 / 97.0%; slice and re-rank pass | signoff coverage check |
-| DRC, LVS, routing | no error | slice passes; re-rank fails beside its north ports (detailed route stopped after six passes) | `signoff/pending` |
+| DRC, LVS, routing | no error | slice and re-rank pass | sign-off runs |
 
 ## Open
 
-* The top block is too small for its logic and the nets through it. The top's global route after
-  the clock tree overflows by 92,196 (M6 33,637, M2 19,032, M4 18,786), almost all in the core
-  fence of the top block and at the re-rank's north edge, where the core's 13,500 cells sit at 71%
-  of their fence, and the top's utilization is 55.3% against 54% (`runs/top_routing.rst`). The next floorplan derivation has to give the top block
-  more area; its detailed route, DRC, LVS and timing stay open until then.
-* The top's clock reaches the partitions' pins through the root beside the PLL and an M7 trunk, and
-  the partitions add 280 ps (slice) and 227 ps (re-rank) of their own on average, so the insertion
-  delay target of 595 ps is not yet met for every partition register.
-* The re-rank's detailed router did not settle beside its north ports and was stopped after six
-  passes; its routing, DRC, LVS, two port paths and 18 slews fail there (`signoff/pending`).
-* Static IR drop on VSS: slice 2.26%, re-rank 1.19% against 0.6%, with VDD at 0.47% and 0.33%.
-* The slice misses setup by 9.2 ps on one reset input path; an ECO on the routed database is next.
-* The own scripts were run on both routed partitions: SLVT share (slice 5.1%, re-rank 4.4%), scan
-  shift (2 chains each, 4,574 and 3,088 flops), IR split (`check-ir`, as above) and insertion from
-  each partition's own pin (slice at most 314.5 ps, re-rank 259.5 ps, against a 250 ps share).
-  Flat timing across the levels, insertion from the PLL and the top's scan shift need the routed
-  top and have not been run in this pass. They run as `make check-insertion`, `check-flat`,
-  `check-vt`, `check-scan` and `check-ir` (`LEVEL=slice|rerank|top`, `scripts/checks.mk`) and are
-  not in CI.
+* The top's detailed route does not settle. On the partitions' final abstracts, with the core
+  controller unfenced, the global route after the clock tree overflows by 19,822, nearly all of it
+  over the PLL ring and over the partitions beside the column, where the global router has no
+  capacity. The first pass of the detailed router leaves 113,976 violations, so the route is
+  stopped after it (`runs/top_routing.rst`). The top's routing, DRC, LVS and timing fail until the
+  next floorplan gives the nets across the ring and along the column edges their own room.
+* Top timing: WNS -135.2 ps and hold +9.4 ps on the global route's estimate, on the partitions'
+  views (estimates). The worst paths end at the partitions' scan inputs and in the core's
+  candidate logic. The top's utilization is 56.3% against 54%.
+* Insertion delay from the PLL: the top's tree reaches slice 2's clock pin at 354 ps after the
+  clock tree stage, and the slice adds up to 269 ps, so its farthest registers are about 28 ps
+  over the 595 ps target (estimate, flow's tree report).
+* The slice misses one clock pin slew (64.7 ps against 60 ps at TT). The tree's slew cap was written
+  in ns in a ps SDC; it is corrected, and the slice is taken again from its clock tree.
+* Weakness, not checked: the top may place vias inside the partition port openings on the layers
+  next to each port, where the partition has metal of its own. The top's sign-off DRC and LVS on
+  the merged GDS are the check.
+* The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
+  `check-vt`, `check-scan` and `check-ir` with `LEVEL=slice|rerank|top`. Their results on this
+  pass are in `runs/partition_routing.rst` and `runs/top_routing.rst`.
 
 ## Choices made from the first results
 

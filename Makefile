@@ -57,7 +57,7 @@ route-slice route-rerank: route-%:
 	$(call stage,$*,flow/common/eco.tcl) CORNERS=typical
 
 finish-slice finish-rerank: finish-%:
-	$(call stage,$*,flow/common/finish.tcl) FINISH_INPUT=5_3_eco.odb
+	$(call stage,$*,flow/common/finish.tcl) FINISH_ECO=$(abspath $(call results,$*))/5_3_eco.tcl
 	$(call orfs,$*) do-gds
 
 # Timing views and abstract for the top, one corner a session

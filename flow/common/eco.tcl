@@ -38,7 +38,11 @@ if {[dict size $slow_drivers] == 0} {
 # The flavors share one layout, so the routed wires stay as they are. A
 # stronger size would need the nets routed again, and the detailed router
 # crashed on the routed slice when it was asked to (segmentation fault
-# after a connectivity break on an untouched net).
+# after a connectivity break on an untouched net). The swaps are written as
+# commands for the finishing stage, because a database written after the
+# extraction lost wires in its GDS (sign-off LVS and routing failed).
+set swaps [open $results/5_3_eco.tcl w]
+puts $swaps "# Clock slew swaps written by flow/common/eco.tcl"
 dict for {name unused} $slow_drivers {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
@@ -47,8 +51,10 @@ dict for {name unused} $slow_drivers {
     }
     set faster [[ord::get_db] findMaster ${base}SL]
     $inst swapMaster $faster
+    puts $swaps [list eco_swap $name [$faster getName]]
     puts "eco: $name from $master to [$faster getName]"
 }
+close $swaps
 
 # Check the slews again on the same wires
 set worst 0.0
@@ -59,4 +65,3 @@ puts [format "eco: worst clock pin slew %.1f ps against %.1f ps" $worst $limit]
 if {$worst > $limit} {
     puts "eco: clock slew still over the limit, left to sign-off"
 }
-write_db $results/5_3_eco.odb

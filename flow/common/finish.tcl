@@ -1,8 +1,18 @@
 # Finishing stage
 
 set ::clock_tree_built 1
-set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_2_route.odb"}]
+set input 5_2_route.odb
 source flow/common/open.tcl
+
+# Apply the ECO stage's swaps
+proc eco_swap {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "finish: $name swapped to $master"
+}
+if {[info exists ::env(FINISH_ECO)]} {
+    source $::env(FINISH_ECO)
+}
 
 # Fill the rows
 #

@@ -127,9 +127,12 @@ $(top_results)/3_route.odb: $(top_results)/3_place.odb flow/top/route.tcl
 # Clock tree to GDS
 #
 # The GDS merge needs the partitions' abstracts and layouts beside the
-# platform's own.
+# platform's own. The top's own macro views are named again, because the
+# list cannot extend itself on the command line.
+top_macro_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(abspath views/cluster_pll.lef)
 top_gds = $(call orfs_level,top) WORK_HOME=$(TOP_BUILD)/orfs \
-	ADDITIONAL_LEFS='$$(ADDITIONAL_LEFS) $(abspath $(PARTITION_LEFS))' \
+	ADDITIONAL_LEFS='$(top_macro_lefs) $(abspath $(PARTITION_LEFS))' \
 	ADDITIONAL_GDS='$(abspath $(foreach level,slice rerank,$(call partition_results,$(level))/6_final.gds))'
 
 top-cts: $(top_results)/4_cts.odb

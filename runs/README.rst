@@ -189,6 +189,24 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 0
      - 4,412
      - ``partition_routing.rst``
+   * - slice, slew cap corrected, ECO swap
+     - sign-off run (SIGNOFF OPEN, one clock pin slew)
+     - +10.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,412
+     - ``partition_routing.rst``
+   * - re-rank, slew cap corrected
+     - sign-off run (SIGNOFF PASS)
+     - +55.9
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 3,206
+     - ``partition_routing.rst``
    * - top, core unfenced, clock tree and scan
      - detailed route (stopped, DRT-0255)
      - -69.8 at global route

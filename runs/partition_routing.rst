@@ -231,3 +231,49 @@ ECO stage tried the buffer's super-low threshold flavor (same layout, no new rou
 connectivity break on an untouched net. The cap now reads 60 ps and both partitions were taken
 again from the clock tree.
 
+Both partitions from the corrected slew cap
+-------------------------------------------
+
+Both partitions were taken again from the clock tree with the cap at 60 ps, through the ECO stage
+(``flow/common/eco.tcl``). The first finishing run read the database that the ECO stage had
+written after extracting it, and both partitions then failed sign-off LVS and routing on the same
+layout that had passed before::
+
+    fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS
+    fail rules/Corner_Spacing/M3: 969 in .../routing/violations.txt
+
+The ECO stage now writes its swaps as commands (``5_3_eco.tcl``), and the finishing stage reads the
+routed database and applies them. The slice's far leaf stayed over the limit with the cap in
+place (63.8 ps, 61.6 ps after the swap), so it is listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, flow of this pass)
+     - slice
+     - re-rank
+   * - verdict
+     - SIGNOFF OPEN, 26 passed, clocks pending
+     - SIGNOFF PASS, 27 passed
+   * - setup / hold (SS / FF)
+     - +10.1 / +10.2 ps
+     - +55.9 / +12.4 ps
+   * - static IR drop, VDD / VSS (``make check-ir``)
+     - 0.42% / 0.41%
+     - 0.32% / 0.13%
+   * - power on the workload
+     - 59.9 mW (estimate)
+     - 40.9 mW (estimate)
+   * - SLVT share (``make check-vt``)
+     - 5.1%
+     - 4.7%
+   * - scan shift (``make check-scan``)
+     - 2 chains, 4,574 flops
+     - 2 chains, 3,088 flops
+   * - insertion from the partition pin, SS (``make check-insertion``)
+     - mean 283.9 ps, max 315.5 ps (FAIL against 250 ps)
+     - mean 221.5 ps, max 249.2 ps
+
+``pictures/slice_routed.png`` and ``pictures/rerank_routed.png`` show these layouts. The figures
+in ``signoff.csv`` were written by these runs with ``--record``.
+

@@ -8,13 +8,13 @@ flurries_rerank,core_area_um2,18015.3
 flurries_rerank,die_area_um2,18072.2
 flurries_rerank,excepted_endpoints,0
 flurries_rerank,exceptions,2
-flurries_rerank,hold_slack_ns,0.012268
+flurries_rerank,hold_slack_ns,0.012351
 flurries_rerank,period_ns,0.9375
-flurries_rerank,power_mw,40.8794
-flurries_rerank,setup_slack_ns,0.060241
+flurries_rerank,power_mw,40.8784
+flurries_rerank,setup_slack_ns,0.055946
 flurries_rerank,synth_cells,18783
 flurries_rerank,timed_endpoints,20709
-flurries_rerank,wire_length_um,158530
+flurries_rerank,wire_length_um,158520
 flurries_slice,bench_reload_cycles,1088
 flurries_slice,bench_rerank_cycles,32
 flurries_slice,bench_scan_candidates,32
@@ -24,10 +24,10 @@ flurries_slice,core_area_um2,26117.3
 flurries_slice,die_area_um2,26211.1
 flurries_slice,excepted_endpoints,0
 flurries_slice,exceptions,2
-flurries_slice,hold_slack_ns,0.009885
+flurries_slice,hold_slack_ns,0.010192
 flurries_slice,period_ns,0.9375
-flurries_slice,power_mw,59.913
-flurries_slice,setup_slack_ns,0.008913
+flurries_slice,power_mw,59.9157
+flurries_slice,setup_slack_ns,0.010133
 flurries_slice,synth_cells,28400
 flurries_slice,timed_endpoints,31803
-flurries_slice,wire_length_um,267360
+flurries_slice,wire_length_um,267333

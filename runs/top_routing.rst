@@ -177,9 +177,76 @@ into the port's opening. The slice's port mover kept ports only one spacing from
 partitions now keep their ports 0.2 um from every strap (``PORT_STRAP_CLEARANCE``), which moved 24
 slice ports and 86 re-rank ports, and both were routed again from their global route.
 
+Routed top
+----------
+
+With the partitions' ports off their strap ends, the top was taken again from its floorplan on the
+new abstracts. Its placement and tree come from the flow of ``5acc658`` (the tree's slew cap not
+yet corrected), its route and GDS from the later commits of this pass. The detailed
+router ran two passes and was stopped there for time (113,976 and 57,450 violations, 12 minutes a
+pass). Fill, extraction and the GDS followed. The first GDS merge named only the platform's LVT
+cells (the flavor list cannot extend itself on make's command line), so sign-off LVS found 68,218
+cells out of place. The merge now names every flavor, and the sign-off run was repeated on the
+corrected GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - from
+   * - global route overflow after the clock tree
+     - 19,822
+     - ``5_1_congestion.rpt``
+   * - detailed route violations after two passes
+     - 57,450
+     - ``route.log``
+   * - setup / hold, flow extraction
+     - -204.2 / +11.5 ps
+     - ``6_final.rpt``
+   * - utilization, plan's definition, fillers left out
+     - 61.8% (target 54%)
+     - ``make top-check``
+   * - signal nets with a wire in the PLL keep-out
+     - 225 of 33,050
+     - ``make top-check``
+   * - SLVT share
+     - 7.8%
+     - ``make check-vt LEVEL=top``
+   * - insertion from the PLL, SS
+     - mean 627.6 ps, max 752.9 ps in slice 3 (target 595 ps)
+     - ``make check-insertion LEVEL=top``
+   * - flat timing, func SS setup
+     - -204.1 ps, TNS -66.8 ns
+     - ``make check-flat LEVEL=top``
+   * - flat timing, func FF hold
+     - -29.0 ps at slice 3's input registers (``fill_data_q``, ``bound_score_q``)
+     - ``make check-flat LEVEL=top``
+   * - flat timing, capture and shift
+     - met at SS and FF
+     - ``make check-flat LEVEL=top``
+
+The flat hold misses sit behind slice 3's clock pin, which the top's tree reaches last, so the
+hub's data arrives before slice 3's late clock. Only flat timing shows it, because the slice's
+view carries no latency of the top's tree.
+
+Faults in the own scripts found by these runs, each fixed and run again:
+
+* ``check_top_floorplan.tcl`` stopped on the routed top, because it asked a wire for shapes in a
+  way that the database does not offer. It now walks each wire's paths. It also counted fillers
+  into the utilization (83.0%).
+* ``flat_timing.tcl`` reported every partition's port budget as met while it had found no timed
+  port (the partitions are hierarchical instances, whose pins carry no arrival). A budget with no
+  timed port now counts as a miss, so the budget comparison fails until it is rewritten on the
+  ports' leaf pins.
+* ``run_scan.sh`` counted each partition netlist once at the top, so 27,495 chained flops were
+  compared with 13,773. Each netlist now counts once for every copy placed. The PLL model's
+  divider reports during the shift (3,509) no longer stop the simulation.
+
 Not done
 --------
 
-The top's detailed route, fill, GDS, sign-off run, scan shift simulation, insertion delay from the
-PLL and flat timing across both levels. The next step is a floorplan one: the top block needs more
-area than the 78 um band between the die's north edge and the re-rank gives it.
+A detailed route that settles. The overflow that remains sits over the PLL ring and over the
+partitions beside the column, where nets between the two halves of the PLL region and along the
+column edges have no room, and the top's cells are at 61.8% after repair. The next floorplan has
+to give those nets room of their own. The slew cap fix of the tree is not yet in the top's run.

@@ -176,21 +176,35 @@ foreach iterm [$pll getITerms] {
 }
 set wired 0
 set wire_misses 0
+proc wire_in_keepout {net keepout pll_net} {
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout]} continue
+            if {$pll_net && ([$shape isVia] || [[$shape getTechLayer] getName] eq "M5")} continue
+            return 1
+        }
+    }
+    return 0
+}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     incr wired
-    foreach shape [[$net getWire] getShapes] {
-        if {![overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout]} continue
-        if {$net in $pll_nets && ([$shape isVia] || [[$shape getTechLayer] getName] eq "M5")} continue
+    if {[wire_in_keepout $net $keepout [expr {$net in $pll_nets}]]} {
         incr wire_misses
         if {$wire_misses <= 5} {
             miss "signal net [$net getName] has a wire in the PLL keep-out"
         }
-        break
     }
 }
 if {$wired == 0} {
     puts "check_top_floorplan: no signal wires yet, ring blockages checked instead"
+} else {
+    puts "check_top_floorplan: $wire_misses of $wired routed signal nets have a wire in the PLL keep-out"
 }
 
 # Check the ring blockages
@@ -409,6 +423,9 @@ set used 0.0
 set partitions 0.0
 foreach inst [$block getInsts] {
     set area [area_um2 [box_list [$inst getBBox]]]
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        continue
+    }
     if {[[$inst getMaster] getName] in {flurries_slice flurries_rerank}} {
         set partitions [expr {$partitions + $area}]
     } else {

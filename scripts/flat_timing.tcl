@@ -100,7 +100,11 @@ if {$check_level eq "top" && $mode eq "func"} {
         }
         foreach direction {input output} worst [list $worst_input $worst_output] {
             set verdict ok
-            if {[lindex $worst 0] > $budget} {
+            if {[lindex $worst 1] eq "none"} {
+                # No port of the partition had a timed arrival, so nothing was compared
+                set verdict "MISS, no timed port"
+                incr budget_misses
+            } elseif {[lindex $worst 0] > $budget} {
                 set verdict MISS
                 incr budget_misses
             }

@@ -127,9 +127,11 @@ $(top_results)/3_route.odb: $(top_results)/3_place.odb flow/top/route.tcl
 # Clock tree to GDS
 #
 # The GDS merge needs the partitions' abstracts and layouts beside the
-# platform's own. The top's own macro views are named again, because the
-# list cannot extend itself on the command line.
-top_macro_lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+# platform's own. The other threshold flavors and the top's own macro views
+# are named again, because the list cannot extend itself on the command
+# line. Without the flavors the merge drew 68,218 cells as empty stand-ins.
+top_macro_lefs := $(foreach flavor,R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(abspath views/cluster_pll.lef)
 top_gds = $(call orfs_level,top) WORK_HOME=$(TOP_BUILD)/orfs \
 	ADDITIONAL_LEFS='$(top_macro_lefs) $(abspath $(PARTITION_LEFS))' \

@@ -40,9 +40,24 @@ for file in "${netlists[@]}" "${sources[@]}" "$repo/scripts/scan/${level}_dut.sv
 done
 
 # Count the scan flops, which every chain together must hold
-flops=$(cat "${netlists[@]}" | grep -cE '^\s*SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\s' || true)
+#
+# At the top, each partition netlist counts once for every copy of it that
+# the top netlist places.
+flops=0
+longest=0
+for netlist in "${netlists[@]}"; do
+  count=$(grep -cE '^\s*SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\s' "$netlist" || true)
+  copies=1
+  if [ "$level" = top ] && [ "$netlist" != "${netlists[0]}" ]; then
+    module=$(sed -nE 's/^\s*module\s+([A-Za-z0-9_]+).*/\1/p' "$netlist" | head -1)
+    copies=$(grep -cE "^\s*$module\s" "${netlists[0]}" || true)
+    [ "$copies" -gt 0 ] || fail "the top netlist places no $module"
+  fi
+  flops=$((flops + count * copies))
+  [ "$count" -gt "$longest" ] && longest=$count
+done
 [ "$flops" -gt 0 ] || fail "no scan flop in ${netlists[*]}"
-cycles=$((flops + 128))
+cycles=$((longest + 128))
 echo "scan: $level has $flops scan flops in ${#netlists[@]} netlists"
 
 # Write functional models of the kit cells from their Liberty
@@ -78,7 +93,15 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
   "$build/cells.v" "${sources[@]}" "${netlists[@]}" \
   "$repo/scripts/scan/${level}_dut.sv" "$repo/scripts/scan/scan_tb.sv" \
   > "$build/verilator.log" 2>&1 || fail "verilator stopped, see $build/verilator.log"
-"$build/obj/Vscan_tb" | tee "$build/run.log" || fail "the simulation stopped"
+# Let the PLL model report divider changes without stopping
+#
+# Shifting passes through the fabric registers that drive the PLL's
+# divider while power_down is low, which the model reports as an error.
+# The chains are judged by the data they shift, so those reports are
+# counted and shown rather than ending the run.
+"$build/obj/Vscan_tb" +verilator+error+limit+1000000 | tee "$build/run.log" || fail "the simulation stopped"
+reports=$(grep -c "divider changed" "$build/run.log" || true)
+echo "scan: $reports divider change reports from the PLL model during the shift"
 
 # Check the chains against the flop count
 grep -q "^scan: PASS" "$build/run.log" || fail "$level chains do not shift"

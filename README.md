@@ -8,13 +8,13 @@ read manager, and returns the 16 nearest codes of each query on an AXI4-Stream o
 holds four hardened scan slices, one hardened re-rank partition, the clock-domain crossings to the
 fabric clock and a black-box PLL.
 
-![Top level after global placement on the partitions' abstracts](runs/pictures/top_place.png)
+![Top level after routing, with the partitions as abstracts](runs/pictures/top_routed.png)
 
 The design is **not signed off**. The re-rank partition signs off (SIGNOFF PASS in every mode).
-The slice passes every check but one clock pin's slew, and is being taken again from its clock
-tree with the tree's slew cap corrected. The top reaches its detailed route on the partitions'
-final abstracts; its state is given below and in `runs/top_routing.rst`. What is closed and what
-is open is listed below and in `signoff/pending`.
+The slice passes every check but one clock pin's slew (SIGNOFF OPEN, listed in `signoff/pending`).
+The top is routed with violations: its detailed router was stopped after two passes with 57,450
+violations left, and its sign-off run, flat timing, insertion, scan shift and floorplan scripts
+fail where `runs/top_routing.rst` and `signoff/pending` say.
 
 **RTL freeze** is declared at commit `0a57210`: the RTL in `rtl/` at that commit is the one every
 run of this pass was made from. A later RTL change needs a reason from a report, a review finding
@@ -23,8 +23,9 @@ or a failing test, named in its commit message.
 ## Targets and results
 
 Figures come from the runs named beside them (records in `runs/`). The partitions' routed figures
-and the top's runs of this pass come from the RTL of `0a57210` and the flow of `5acc658`; the
-commits behind earlier figures are listed at the end of `runs/README.rst`. Figures that rest on
+come from the RTL of `0a57210` and the flow of `c59f036`, the top's routed run from the flow of
+`5acc658` to `c59f036` (`runs/top_routing.rst` says which stage used which); the commits behind
+earlier figures are listed at the end of `runs/README.rst`. Figures that rest on
 the kit's typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
@@ -35,42 +36,48 @@ the kit's typical-only SRAM views are estimates.
 | total logic cells | about 116,000 | 143,913 at 1 lane | `runs/cell_counts.rst` |
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
-| top setup slack, placed, SS | WNS >= -47 ps | -27.9 ps on stand-in views of the partitions (estimate) | `runs/top_placement.rst`, run 6 |
-| top setup / hold slack after the clock tree | >= 0 | -194.7 / +13.7 ps on the partitions' clock tree stage views (estimate) | `runs/top_routing.rst` |
-| slice setup / hold slack, routed | >= 0 | +8.9 / +9.9 ps (estimate) | sign-off run of the slice, `runs/partition_routing.rst` |
-| re-rank setup / hold slack, routed | >= 0 | +60.2 / +12.3 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/partition_routing.rst` |
+| top setup slack, placed, SS | WNS >= -47 ps | -90.6 ps, core unfenced, on the partitions' final views (estimate) | `runs/top_routing.rst` |
+| top setup / hold slack, routed | >= 0 | -204.2 / +11.5 ps (flow extraction, partitions' views, estimate) | `runs/top_routing.rst` |
+| slice setup / hold slack, routed | >= 0 | +10.1 / +10.2 ps (estimate) | sign-off run of the slice, `runs/partition_routing.rst` |
+| re-rank setup / hold slack, routed | >= 0 | +55.9 / +12.4 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/partition_routing.rst` |
 | die aspect, long edge north | 1.5:1 | 452.736 x 301.86 um (1.4998:1) | `doc/spec.rst`, Floorplan |
-| utilization | 52% partitions, 54% top | slice 51.6%, re-rank 50.6%, top 55.3% (placed on the third outlines) | `runs/partition_routing.rst`, `runs/top_routing.rst` |
-| SLVT share | at most 32% | slice 5.1%, re-rank 4.4% (routed), top 6.7% (placed) | `make check-vt`, `runs/top_routing.rst` |
+| utilization | 52% partitions, 54% top | slice 51.6%, re-rank 50.6% (placed); top 61.8% routed | `runs/partition_routing.rst`, `make top-check` |
+| SLVT share | at most 32% | slice 5.1%, re-rank 4.7%, top 7.8% (routed) | `make check-vt` |
 | channels | at most 12 um | none (partitions abut) | `runs/top_placement.rst` |
-| static IR drop | 0.6% partition, 1.4% top | slice VDD 0.42% / VSS 0.41%, re-rank VDD 0.32% / VSS 0.13% (estimates) | sign-off runs, `make check-ir` |
-| insertion delay from the PLL | at most 595 ps | partitions from their pins: slice 280 ps mean, 314.5 ps max; re-rank 227 / 259.5 ps; the top's tree reaches its own registers at up to 685 ps (estimates) | `make check-insertion`, `runs/top_routing.rst` |
+| static IR drop | 0.6% partition, 1.4% top | slice VDD 0.42% / VSS 0.41%, re-rank VDD 0.32% / VSS 0.13% (estimates); top in `runs/top_routing.rst` | sign-off runs, `make check-ir` |
+| insertion delay from the PLL | at most 595 ps | mean 627.6 ps, max 752.9 ps in slice 3 (estimates); from their own pins slice max 315.5 ps, re-rank 249.2 ps against a 250 ps share | `make check-insertion` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 17, re-rank 26 / 17, top 29 / 17 | signoff mutants check on the bench of `6d8290d` |
 | code coverage of the bench | 90% lines and branches | top 98.4 / 97.0%; slice and re-rank pass | signoff coverage check |
-| DRC, LVS, routing | no error | slice and re-rank pass | sign-off runs |
+| DRC, LVS, routing | no error | slice and re-rank pass; top fails (57,450 router violations after two passes) | sign-off runs |
 
 ## Open
 
-* The top's detailed route does not settle. On the partitions' final abstracts, with the core
-  controller unfenced, the global route after the clock tree overflows by 19,822, nearly all of it
-  over the PLL ring and over the partitions beside the column, where the global router has no
-  capacity. The first pass of the detailed router leaves 113,976 violations, so the route is
-  stopped after it (`runs/top_routing.rst`). The top's routing, DRC, LVS and timing fail until the
-  next floorplan gives the nets across the ring and along the column edges their own room.
-* Top timing: WNS -135.2 ps and hold +9.4 ps on the global route's estimate, on the partitions'
-  views (estimates). The worst paths end at the partitions' scan inputs and in the core's
-  candidate logic. The top's utilization is 56.3% against 54%.
-* Insertion delay from the PLL: the top's tree reaches slice 2's clock pin at 354 ps after the
-  clock tree stage, and the slice adds up to 269 ps, so its farthest registers are about 28 ps
-  over the 595 ps target (estimate, flow's tree report).
-* The slice misses one clock pin slew (64.7 ps against 60 ps at TT). The tree's slew cap was written
-  in ns in a ps SDC; it is corrected, and the slice is taken again from its clock tree.
-* Weakness, not checked: the top may place vias inside the partition port openings on the layers
-  next to each port, where the partition has metal of its own. The top's sign-off DRC and LVS on
-  the merged GDS are the check.
+* The top's detailed route does not settle. The global route after the clock tree overflows by
+  19,822, nearly all over the PLL ring and over the partitions beside the column, where the global
+  router has no capacity. The detailed router was stopped after two passes with 57,450
+  violations, and 225 signal nets have a wire in the PLL keep-out. The top's routing, DRC, LVS,
+  electrical and timing checks fail until the next floorplan gives the nets across the ring and
+  along the column edges room of their own (`runs/top_routing.rst`).
+* Top timing, flat across the levels (`make check-flat LEVEL=top`): setup -204.1 ps in function
+  mode at SS, hold -29.0 ps at FF at slice 3's input registers; capture and shift modes are met.
+  The port budgets could not be compared, because the script finds no timed port on a partition
+  instance, so that part of the check fails until it reads the ports' leaf pins.
+* Insertion delay from the PLL: mean 627.6 ps, max 752.9 ps in slice 3, against 595 ps; the slice's
+  own tree takes up to 315.5 ps of it against its 250 ps share.
+* The top's utilization after repair is 61.8% against 54%, and the core's clock tree was built
+  before the tree's slew cap was corrected (1,661 of 6,128 clock pins over 60 ps at TT).
+* The slice misses one clock pin slew (61.6 ps against 60 ps at TT) at a register 34 um from its
+  leaf buffer, listed in `signoff/pending`. A stronger buffer needs the net routed again, and the
+  detailed router crashed on the routed slice when asked to.
+* The top's sign-off configuration has no `[[crossing]]` entries for its 969 crossings and no
+  `[[allow]]` entries for the AXI fields that the interface ties or leaves unread.
+* Weakness, not checked apart from the top's sign-off DRC and LVS: the top may place vias inside
+  the partition port openings on the layers next to each port, where the partition has metal of
+  its own.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
-  `check-vt`, `check-scan` and `check-ir` with `LEVEL=slice|rerank|top`. Their results on this
-  pass are in `runs/partition_routing.rst` and `runs/top_routing.rst`.
+  `check-vt`, `check-scan`, `check-ir` (`LEVEL=slice|rerank|top`) and `make top-check`. Results of
+  this pass: SLVT and scan shift pass at every level (12 chains, 27,495 flops at the top), IR
+  passes in both partitions, `top-check` fails on utilization and the keep-out wires.
 
 ## Choices made from the first results
 

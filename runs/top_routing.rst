@@ -243,6 +243,18 @@ Faults in the own scripts found by these runs, each fixed and run again:
   compared with 13,773. Each netlist now counts once for every copy placed. The PLL model's
   divider reports during the shift (3,509) no longer stop the simulation.
 
+The whole sign-off run on the corrected GDS ended::
+
+    SIGNOFF FAIL flurries_top (not signed off): 18 passed; failed: structure, crossings, grid,
+    routing, ir, drc, lvs, slack, clocks, electrical, record; open: levels
+
+It passed bench, gatesim, equiv, rtl, coverage, mutants, sdc, constrained, exceptions, corners,
+power, macros and placement. LVS found 584 shorts (VDD to VSS and VDDA to VSSA among them) and one
+VSS open; IR could not judge VSS, which the grid check found in more than one piece (87 pins cut
+off). DRC failed 28 of 31 rules, among them M3 spacing at the east column edge beside slice 3's
+ports. The rows in ``signoff/pending`` for the top were written from this run while it ran, so no
+run has judged them yet.
+
 Not done
 --------
 

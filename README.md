@@ -13,8 +13,8 @@ fabric clock and a black-box PLL.
 The design is **not signed off**. The re-rank partition signs off (SIGNOFF PASS in every mode).
 The slice passes every check but one clock pin's slew (SIGNOFF OPEN, listed in `signoff/pending`).
 The top is routed with violations: its detailed router was stopped after two passes with 57,450
-violations left, and its sign-off run, flat timing, insertion, scan shift and floorplan scripts
-fail where `runs/top_routing.rst` and `signoff/pending` say.
+violations left. Its whole sign-off run ends SIGNOFF FAIL with 18 checks passed, and its flat
+timing, insertion and floorplan scripts fail, as `runs/top_routing.rst` and `signoff/pending` say.
 
 **RTL freeze** is declared at commit `0a57210`: the RTL in `rtl/` at that commit is the one every
 run of this pass was made from. A later RTL change needs a reason from a report, a review finding
@@ -71,9 +71,9 @@ the kit's typical-only SRAM views are estimates.
   detailed router crashed on the routed slice when asked to.
 * The top's sign-off configuration has no `[[crossing]]` entries for its 969 crossings and no
   `[[allow]]` entries for the AXI fields that the interface ties or leaves unread.
-* Weakness, not checked apart from the top's sign-off DRC and LVS: the top may place vias inside
-  the partition port openings on the layers next to each port, where the partition has metal of
-  its own.
+* The top's sign-off DRC finds M3 spacing markers at the east column edge beside slice 3's ports
+  (279.24, 32.05 um), which fits the weakness of top vias inside the partition port openings,
+  where the partition has metal of its own. The cause has not been traced.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
   `check-vt`, `check-scan`, `check-ir` (`LEVEL=slice|rerank|top`) and `make top-check`. Results of
   this pass: SLVT and scan shift pass at every level (12 chains, 27,495 flops at the top), IR

@@ -234,3 +234,14 @@ picture.
 The partitions' routes and sign-off runs on the third outlines and the top's clock tree and global
 route come from the RTL of ``0a57210`` and the flow of ``bcd129e``, whose scripts and settings
 they were run with.
+
+Runs of the latest pass, all on the RTL of ``0a57210``: the trial routes B0 to B4 ran on the flow
+of ``c9840f8`` with the density, fence and band chosen by environment (``top_routing.rst``), which
+``47c5ca3`` then fixed in the scripts. The partitions' final routes and sign-off runs come from the
+flow of ``c59f036``. The top's run took placement, tree and global route from ``5acc658``, the
+detailed route cap from ``b169dc4``, finishing from ``c59f036`` and the GDS merge from
+``35c46fb``. A global route of the top on the fenced core and the older abstracts was started
+first and stopped once B2 showed the fence to be the cause; it decided nothing and has no figure.
+``signoff.csv`` is written by ``signoff run --record`` (the partitions' runs of this pass) and is
+not edited by hand. The committed pictures of this pass are ``slice_routed.png``,
+``rerank_routed.png`` and ``top_routed.png``.

@@ -47,7 +47,7 @@ the kit's typical-only SRAM views are estimates.
 | static IR drop | 0.6% partition, 1.4% top | slice VDD 0.42% / VSS 0.41%, re-rank VDD 0.32% / VSS 0.13% (estimates); top in `runs/top_routing.rst` | sign-off runs, `make check-ir` |
 | insertion delay from the PLL | at most 595 ps | mean 627.6 ps, max 752.9 ps in slice 3 (estimates); from their own pins slice max 315.5 ps, re-rank 249.2 ps against a 250 ps share | `make check-insertion` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 17, re-rank 26 / 17, top 29 / 17 | signoff mutants check on the bench of `6d8290d` |
-| code coverage of the bench | 90% lines and branches | top 98.4 / 97.0%; slice and re-rank pass | signoff coverage check |
+| code coverage of the bench | 90% lines and branches | top 98.4 / 97.0% (earlier pass); every level passes in the sign-off runs of this pass | signoff coverage check |
 | DRC, LVS, routing | no error | slice and re-rank pass; top fails (57,450 router violations after two passes) | sign-off runs |
 
 ## Open

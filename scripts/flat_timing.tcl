@@ -39,77 +39,142 @@ report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
 # Compare the partitions' port budgets with the flat arrivals
 #
-# A partition's constraints put every input at most its budget after the
-# mean clock arrival of its own registers, and leave every output its
-# budget plus the setup uncertainty before the next edge. An input's use is
-# its late arrival less that mean, and an output's use is the next edge and
-# the mean less the uncertainty and the required time at the port. The
-# required time is the port's late arrival plus its worst slack.
+# A partition's constraints let every input arrive up to its budget after
+# the mean clock arrival of its own clk_core registers, and require every
+# output its budget plus the setup uncertainty before the next edge at that
+# mean. An input's use is its late arrival less the mean, and an output's
+# use is the next edge and the mean less the uncertainty and the required
+# time. OpenSTA keeps no arrival on the pins of a partition instance, so
+# each port is timed at the leaf pins of the net behind it inside the
+# partition: an input at its latest load, an output at its driver, where
+# the required time is the late arrival plus the slack of the tighter
+# transition. Both include the partition's own wire between the pin and
+# the cell next to it, so they read slightly high.
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
 set budget_misses 0
 if {$check_level eq "top" && $mode eq "func"} {
     set period [get_property [get_clocks clk_core] period]
     set uncertainty 30.0
-    foreach instance [get_cells {u_slice0 u_slice1 u_slice2 u_slice3 u_rerank}] {
-        set name [get_full_name $instance]
-        set budget [expr {[string match u_slice* $name] ? 500.0 : 400.0}]
 
-        # Take the mean of the early and late arrival at each register
-        set latencies {}
-        foreach pin [all_registers -clock clk_core -clock_pins] {
-            if {[string match $name/* [get_full_name $pin]] || [string match $name.* [get_full_name $pin]]} {
-                set late [get_property $pin arrival_max_rise]
-                set early [get_property $pin arrival_min_rise]
-                lappend latencies [expr {($late + $early) / 2.0}]
+    # Set the budgets that the partitions' constraints give
+    #
+    # CHECK_SLICE_BUDGET and CHECK_RERANK_BUDGET can only tighten a budget,
+    # so that the comparison can be seen to fail.
+    set budgets {slice 500.0 rerank 400.0}
+    foreach partition [dict keys $budgets] {
+        set variable CHECK_[string toupper $partition]_BUDGET
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            set value $::env($variable)
+            if {![finite $value] || $value <= 0 || $value > [dict get $budgets $partition]} {
+                fail $check_script "$variable must be above 0 and at most [dict get $budgets $partition] ps, not '$value'"
             }
+            puts "$check_script: $partition budget tightened to $value ps by $variable"
+            dict set budgets $partition [expr {double($value)}]
         }
-        if {[llength $latencies] == 0} {
-            fail $check_script "no clk_core register in $name"
-        }
-        set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    }
 
+    # Average the early and late clock arrival over each partition's registers
+    set instances [get_cells {u_slice0 u_slice1 u_slice2 u_slice3 u_rerank}]
+    set latency_sum [dict create]
+    set latency_count [dict create]
+    foreach instance $instances {
+        dict set latency_sum [get_full_name $instance] 0.0
+        dict set latency_count [get_full_name $instance] 0
+    }
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set name [lindex [split [get_full_name $pin] /] 0]
+        if {![dict exists $latency_count $name]} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![finite $late] || ![finite $early]} {
+            continue
+        }
+        dict set latency_sum $name [expr {[dict get $latency_sum $name] + ($late + $early) / 2.0}]
+        dict incr latency_count $name
+    }
+
+    foreach instance $instances {
+        set name [get_full_name $instance]
+        set partition [string map {flurries_ {}} [get_property $instance ref_name]]
+        set budget [dict get $budgets $partition]
+        if {[dict get $latency_count $name] == 0} {
+            fail $check_script "no timed clk_core register in $name"
+        }
+        set mean [expr {[dict get $latency_sum $name] / [dict get $latency_count $name]}]
+
+        # Time every port at the leaf pins of its inner net
         set worst_input {-1e9 none}
         set worst_output {-1e9 none}
+        set timed_inputs 0
+        set timed_outputs 0
         foreach pin [get_pins -of_objects $instance] {
             set port [get_property $pin lib_pin_name]
-            if {$port eq "clk_core"} {
+
+            # Skip the clock and the scan ports, whose budgets are the shift mode's
+            if {$port eq "clk_core" || [string match scan_* $port]} {
                 continue
             }
-            set late [get_property $pin arrival_max_rise]
-            set fall [get_property $pin arrival_max_fall]
-            if {![string is double -strict $late] || abs($late) > 1e6} {
-                continue
+            set term [$pin term]
+            if {$term eq "NULL"} {
+                fail $check_script "$name/$port is not a hierarchical pin, so $name has no body"
             }
-            if {[string is double -strict $fall] && abs($fall) < 1e6 && $fall > $late} {
-                set late $fall
+            set direction [get_property $pin direction]
+            set late -1e9
+            set required 1e9
+            foreach leaf [get_pins -quiet -of_objects [$term net]] {
+                if {![$leaf is_leaf]} {
+                    continue
+                }
+                if {$direction eq "input" && [$leaf is_load]} {
+                    foreach transition {rise fall} {
+                        set arrival [get_property $leaf arrival_max_$transition]
+                        if {[finite $arrival] && $arrival > $late} {
+                            set late $arrival
+                        }
+                    }
+                } elseif {$direction eq "output" && [$leaf is_driver]} {
+                    foreach transition {rise fall} {
+                        set arrival [get_property $leaf arrival_max_$transition]
+                        set slack [get_property $leaf slack_max_$transition]
+                        if {[finite $arrival] && [finite $slack] && $arrival + $slack < $required} {
+                            set required [expr {$arrival + $slack}]
+                        }
+                    }
+                }
             }
-            if {[get_property $pin direction] eq "input"} {
+            if {$direction eq "input" && $late > -1e9} {
+                incr timed_inputs
                 set used [expr {$late - $mean}]
                 if {$used > [lindex $worst_input 0]} {
                     set worst_input [list $used $port]
                 }
-            } else {
-                set slack [get_property $pin slack_max]
-                if {![string is double -strict $slack] || abs($slack) > 1e6} {
-                    continue
-                }
-                set used [expr {$period + $mean - $uncertainty - ($late + $slack)}]
+            } elseif {$direction eq "output" && $required < 1e9} {
+                incr timed_outputs
+                set used [expr {$period + $mean - $uncertainty - $required}]
                 if {$used > [lindex $worst_output 0]} {
                     set worst_output [list $used $port]
                 }
             }
         }
-        foreach direction {input output} worst [list $worst_input $worst_output] {
+
+        # Judge the worst input and output
+        foreach direction {input output} worst [list $worst_input $worst_output] timed [list $timed_inputs $timed_outputs] {
             set verdict ok
-            if {[lindex $worst 1] eq "none"} {
-                # No port of the partition had a timed arrival, so nothing was compared
+            if {$timed == 0} {
+                # No port of the partition had a timed leaf pin, so nothing was compared
                 set verdict "MISS, no timed port"
                 incr budget_misses
             } elseif {[lindex $worst 0] > $budget} {
                 set verdict MISS
                 incr budget_misses
             }
-            puts [format "%s: budget %-8s %-6s %6.1f ps of %5.1f at %s (mean clock %.1f ps) %s" \
-                $check_script $name $direction [lindex $worst 0] $budget [lindex $worst 1] $mean $verdict]
+            puts [format "%s: budget %-8s %-6s %6.1f ps of %5.1f at %s (%d timed ports, mean clock %.1f ps) %s" \
+                $check_script $name $direction [lindex $worst 0] $budget [lindex $worst 1] $timed $mean $verdict]
         }
     }
 }

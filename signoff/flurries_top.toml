@@ -76,6 +76,141 @@ ports = ["scan_in[10]", "scan_in[11]", "scan_out[10]", "scan_out[11]"]
 stage = "layout"
 reason = "the top's registers are swapped for scan flops and stitched into one chain a clock domain after the clock tree, while the RTL leaves scan_in[11:10] unread and ties scan_out[11:10] low"
 
+# Fixed and ignored AXI fields
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid"]
+reason = "every read is issued with ID 0, because the read manager keeps one request stream and takes its data in issue order"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arsize"]
+reason = "every beat is a full 32-byte word of the 256-bit read bus, so arsize is fixed at 3'd5"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst"]
+reason = "every read is an incrementing burst over consecutive segment words, so arburst is fixed at INCR (2'b01)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[7]"]
+reason = "the longest burst is 128 beats (a code burst), so arlen never exceeds 127 and its top bit is 0 from the core's reload sequencer through the read-address crossing"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep"]
+reason = "every output beat carries eight valid bytes, the abort beat included, so tkeep is fixed at 8'hFF"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep"]
+reason = "the interface requires every input beat to have all 16 bytes valid, so the ingress takes tdata whole and ignores tkeep"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rid"]
+reason = "all reads carry ID 0 and return in issue order, so the read manager needs no ID to match beats to requests"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "the read manager counts the beats of each burst from arlen, so the end of a burst is known without rlast"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n", "core_rst_n"]
+modes = ["func"]
+reason = "both pins are asynchronous resets. fabric_rst_n clears u_fabric_reset_sync, and together with core_rst_n it clears u_core_pin_sync on clk_fabric, u_core_reset_sync on the core clock and the running report synchronizer u_running_report. Each is a two-flop chain that asserts at once and releases after two edges of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n", "core_rst_n"]
+modes = ["capture", "shift"]
+reason = "in the test modes test_mode masks the release synchronizer term, so the two pins alone clear u_core_reset_sync, which clk_ref clocks through the test clock mux. The pins reach the same four synchronizers as in func, and no test-mode path bypasses them"
+
+# Start gate
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_ctrl.open_request"]
+to = ["u_clocking.u_gate_sync.u_first_stage"]
+reason = "open_request enters the core domain through the two-flop gate synchronizer on the ungated core clock, whose output flop alone drives the start gate enable"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fabric_ctrl.power_down", "u_pll.lock", "u_clocking.u_fabric_reset_sync.rst_n"]
+to = ["u_clocking.u_gate_sync.u_first_stage", "u_clocking.u_gate_sync.u_second_stage", "u_clocking.u_release_sync.u_first_stage", "u_clocking.u_release_sync.u_second_stage"]
+modes = ["func"]
+reason = "power_down, a lost lock and the fabric reset clear the gate and release synchronizers asynchronously. The clear resets the first stage and sets the second, whose D is the first stage's cleared output, so the second stage never samples a change at release. The release synchronizer's D (gate_open) is cleared by the same terms, and open_request is low at release except when lock returns before the sequencer has seen it drop, which the second stage resolves"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fabric_ctrl.open_request"]
+to = ["u_clocking.u_release_sync.u_first_stage", "u_clocking.u_release_sync.u_second_stage"]
+modes = ["func"]
+reason = "a falling open_request clears the release synchronizer asynchronously, so the core reset is asserted as soon as a close starts. A rising open_request releases the clear while gate_open is still low, which is the value that both stages hold"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fabric_ctrl.power_down", "u_pll.lock", "u_clocking.u_fabric_reset_sync.rst_n"]
+to = ["u_clocking.u_gate_sync.u_first_stage", "u_clocking.u_gate_sync.u_second_stage", "u_clocking.u_release_sync.u_first_stage", "u_clocking.u_release_sync.u_second_stage"]
+modes = ["capture", "shift"]
+reason = "the same clears reach the gate and release synchronizers in the test modes, where test_mode holds the start gate open through its test enable and masks the release synchronizer from the core reset, so they can neither stop the core clock nor reset the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fabric_ctrl.open_request"]
+to = ["u_clocking.u_release_sync.u_first_stage", "u_clocking.u_release_sync.u_second_stage"]
+modes = ["capture", "shift"]
+reason = "open_request still clears the release synchronizer in the test modes, but test_mode masks that synchronizer from the core reset, so the clear has no effect on the core"
+
+# Status bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_ctrl.core_ready"]
+to = ["u_clocking.u_ready_sync.first_stage"]
+gated_by = ["u_clocking.rst_n"]
+reason = "core_ready enters the core domain through the two-flop u_ready_sync, which the core reset sets to one"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.lock", "u_clocking.u_gate_sync.u_second_stage", "u_clocking.u_running_report.u_second_stage"]
+to = ["u_clocking.u_fabric_sync.first_stage"]
+reason = "PLL lock, the open gate and the running core reach the fabric sequencer through the three-bit two-flop u_fabric_sync on clk_fabric, cleared by the retimed fabric reset"
+
+# Crossing pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross_stream_in.write_gray", "u_cross_read_data.write_gray", "u_cross_read_address.read_gray", "u_cross_stream_out.read_gray"]
+gated_by = ["u_clocking.u_ready_sync.q"]
+reason = "Gray-coded pointers of the four crossings, written on clk_fabric, change one bit a push or pop and reach the core side only through two-flop synchronizers, which core_cross_clear_n (u_ready_sync.q) clears. They jump to zero only in a crossing clear, while the core side is held"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross_stream_in.read_gray", "u_cross_read_data.read_gray", "u_cross_read_address.write_gray", "u_cross_stream_out.write_gray"]
+gated_by = ["u_fabric_ctrl.core_ready", "u_fabric_ctrl.ready_history"]
+reason = "Gray-coded pointers of the four crossings, written on the core clock, change one bit a push or pop and reach the fabric side only through two-flop synchronizers, which the fabric crossing clear (core_ready and ready_history) clears. They jump to zero only in a crossing clear, while the fabric side is held"
+
+# Crossing storage
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross_read_address.slots"]
+to = ["u_read.araddr", "u_read.arlen"]
+reason = "the read manager loads a request word only when the fabric copy of the write pointer shows it written, and the slot then holds still until the read pointer passes it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross_stream_out.slots"]
+to = ["u_egress.in_packet", "u_egress.m_axis_tdata", "u_egress.m_axis_tlast"]
+reason = "the egress loads a beat only when the fabric copy of the write pointer shows its slot written, and the slot holds still until it is popped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cross_stream_in.flags", "u_cross_read_data.flags"]
+to = ["u_cross_stream_in.read_flag", "u_cross_read_data.read_flag"]
+reason = "the tlast and read-error columns beside the crossing SRAMs are read into read_flag only on a fetch, which waits for the core copy of the write pointer to show the entry written"
+
 # Bump array: core bumps 50 um apart on every M9 strap of the mesh, one bump
 # for each PLL supply (generated by scripts/power_sources.tcl from the grid)
 [power]

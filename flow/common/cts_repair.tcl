@@ -23,7 +23,14 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 
 # Legalize
-detailed_placement
+#
+# At the top, hold buffers on the nets across the re-rank land over the
+# partition, further from a row than the default search reaches.
+set displacement {}
+if {[info exists ::env(DETAIL_PLACE_MAX_DISPLACEMENT)]} {
+    set displacement [list -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)]
+}
+detailed_placement {*}$displacement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -204,7 +204,11 @@ repair_design
 set_case_analysis $scan_enable_case [get_ports scan_en]
 
 # Legalize and connect supplies
-detailed_placement
+set displacement {}
+if {[info exists ::env(DETAIL_PLACE_MAX_DISPLACEMENT)]} {
+    set displacement [list -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)]
+}
+detailed_placement {*}$displacement
 check_placement -verbose
 global_connect
 

@@ -60,13 +60,13 @@ export HOLD_MARGIN = 15
 #
 # The global router reports overflow over the partitions and the PLL ring,
 # where it has no capacity and the detailed router has to go round, so the
-# route is allowed to finish congested. The first pass of the detailed
-# router left 113,976 violations after 12 minutes, so the route stops there
-# and its violations are listed for the next floorplan.
+# route is allowed to finish congested. The detailed router stops after 20
+# passes, which the partitions needed at most.
+export FASTROUTE_TCL = flow/top/fastroute.tcl
 export ROUTE_OVER_BLOCKS = flurries_slice flurries_rerank
 export DETAIL_PLACE_MAX_DISPLACEMENT = 1000 400
 export GLOBAL_ROUTE_ALLOW_CONGESTION = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Finishing
 #

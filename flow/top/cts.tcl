@@ -66,6 +66,25 @@ proc clock_buffer {name master x y input_net} {
     return $net
 }
 
+# Strengthen the root
+#
+# The test mux drove the start gate and seven registers of the free-running
+# core clock, and the start gate was the weakest one in the kit, so 178 ps
+# of latency came before the taps. The gate is taken four times as strong,
+# and the free-running registers get a buffer of their own.
+$gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set mux [$block findInst u_clocking.u_clock_mux.u_mux]
+set free_net [[$mux findITerm Y] getNet]
+set free_loads [lmap pin [$free_net getITerms] \
+    {expr {[$pin isInputSignal] && [$pin getInst] ne $gate ? $pin : [continue]}}]
+lassign [$mux getLocation] mux_x mux_y
+set free_root [clock_buffer clkroot_free [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $mux_x $mux_y $free_net]
+foreach pin $free_loads {
+    $pin disconnect
+    $pin connect $free_root
+}
+puts "cts: [llength $free_loads] free-running core clock sinks on [$free_root getName]"
+
 set sinks [lmap pin [$core_net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
 set south_net [clock_buffer clkroot_south $root_master [expr {$gate_x + round(2.0 * $dbu)}] $gate_y $core_net]
 set trunk_net [clock_buffer clkroot_trunk $root_master [expr {$gate_x + round(4.0 * $dbu)}] $gate_y $core_net]
@@ -117,14 +136,25 @@ assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 set fabric_net [[$block findBTerm clk_fabric] getNet]
 set_max_transition -clock_path 60 [all_clocks]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-    -clk_nets [list [$south_net getName] [$north_net getName] [$fabric_net getName]] \
+    -clk_nets [list [$south_net getName] [$north_net getName] [$free_root getName] [$fabric_net getName]] \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Join the partitions' clock pins to their taps
+#
+# Each pin gets a buffer of its own beside it. Hung straight on the tap,
+# with the tree's first buffers on the same net, the slices' pins saw 200
+# to 210 ps of slew, and their own trees ran slower than their views said.
+set pin_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach entry $partition_pins {
     lassign $entry pin net
-    $pin connect $net
-    puts "cts: [[$pin getInst] getName] clock on [$net getName]"
+    set pin_box [$pin getBBox]
+    set inst_box [[$pin getInst] getBBox]
+    set x [expr {[$pin_box xMin] <= [$inst_box xMin] ? [$pin_box xMin] - round(2.0 * $dbu) : [$pin_box xMax] + round(1.0 * $dbu)}]
+    set y [expr {[$pin_box yMin] <= [$inst_box yMin] ? [$pin_box yMin] - round(1.0 * $dbu) : [$pin_box yMin]}]
+    set name "clkpin_[[$pin getInst] getName]"
+    set pin_net [clock_buffer $name $pin_master $x $y $net]
+    $pin connect $pin_net
+    puts "cts: [[$pin getInst] getName] clock on $name from [$net getName]"
 }
 
 # Hang each SRAM pin on the leaf of its nearest register

@@ -229,16 +229,37 @@ set clock_root_names {
 }
 set clock_out [[$block findInst u_pll] findITerm clk_out]
 set root_x [expr {[[$clock_out getBBox] xMin] - round(4.0 * $fence_dbu)}]
-set root_y [expr {[[[$block findInst u_pll] getBBox] yMax] + round(8.64 * $fence_dbu)}]
+set ring_north [expr {[[[$block findInst u_pll] getBBox] yMax] + round(8.0 * $fence_dbu)}]
+
+# Take the first row above the ring, on its sites
+#
+# A root cell placed between rows was snapped into the blocked band by
+# legalization and pushed out of it, once 32 um east of the PLL output.
+set root_row NULL
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $ring_north && [$box xMin] <= $root_x && [$box xMax] > $root_x &&
+        ($root_row eq "NULL" || [$box yMin] < [[$root_row getBBox] yMin])} {
+        set root_row $row
+    }
+}
+if {$root_row eq "NULL"} {
+    error "fences: no row above the PLL ring at the clock output"
+}
+set site_width [[$root_row getSite] getWidth]
+set row_west [[$root_row getBBox] xMin]
+set root_x [expr {$row_west + (($root_x - $row_west + $site_width - 1) / $site_width) * $site_width}]
+set root_y [[$root_row getBBox] yMin]
 set clock_root_insts {}
 foreach name $clock_root_names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "fences: no clock root cell $name"
     }
+    $inst setOrient [$root_row getOrient]
     $inst setLocation $root_x $root_y
     $inst setPlacementStatus FIRM
-    set root_x [expr {$root_x + [[$inst getMaster] getWidth] + round(0.216 * $fence_dbu)}]
+    set root_x [expr {$root_x + [[$inst getMaster] getWidth] + 4 * $site_width}]
     lappend clock_root_insts $inst
 }
 puts [format "fences: clock root of %d cells at %.2f um north of the PLL" [llength $clock_root_insts] \
@@ -253,6 +274,16 @@ set band_south [expr {$root_y + [[[lindex $clock_root_insts 0] getMaster] getHei
 set band [list [expr {round($ring_west * $fence_dbu)}] $band_south \
     [expr {round($ring_east * $fence_dbu)}] [$rerank_box yMin]]
 odb::dbBlockage_create $block {*}$band
+
+# Keep the core out of the PLL region
+#
+# Unfenced, the global placer pulled the core's output registers for slices
+# 1 and 3 south beside their hubs, so the paths into them crossed the
+# re-rank twice (-263 ps after the tree). A soft blockage over the region
+# holds the global placer off it, while repair and hold buffers can still be
+# legalized there.
+set pll_region [odb::dbBlockage_create $block [$rerank_box xMin] 0 [$rerank_box xMax] [$rerank_box yMin]]
+$pll_region setSoft
 
 # Drop the taps under it, which the legalizer would flag
 lassign $band band_west band_south band_east band_north

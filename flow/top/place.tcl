@@ -10,6 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Place the hubs and the clock root
 source flow/top/fences.tcl
+source flow/top/split.tcl
 
 # Place with timing
 #
@@ -27,6 +28,7 @@ global_placement -timing_driven -density $density -overflow $overflow
 
 # Buffer long and high-fanout nets
 hub_release
+split_release
 estimate_parasitics -placement
 repair_design
 

@@ -118,10 +118,10 @@ $(top_results)/2_4_pdn.odb: $(top_results)/2_1_floorplan.odb $(PARTITION_SLOW_LI
 	$(call top_stage,flow/top/pdn.tcl)
 
 $(top_results)/3_place.odb: $(top_results)/2_4_pdn.odb $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) \
-		flow/top/place.tcl flow/top/fences.tcl flow/top/report.tcl
+		flow/top/place.tcl flow/top/fences.tcl flow/top/split.tcl flow/top/report.tcl
 	$(call top_stage,flow/top/place.tcl)
 
-$(top_results)/3_route.odb: $(top_results)/3_place.odb flow/top/route.tcl
+$(top_results)/3_route.odb: $(top_results)/3_place.odb flow/top/route.tcl flow/top/fastroute.tcl
 	$(call top_stage,flow/top/route.tcl)
 
 # Clock tree to GDS
@@ -149,7 +149,7 @@ $(top_results)/4_cts.odb: $(top_results)/3_place.odb flow/top/cts.tcl flow/commo
 	$(call top_stage,flow/common/scan_stitch.tcl)
 	$(call top_stage,flow/common/cts_repair.tcl)
 
-$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/common/global_route.tcl
+$(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/common/global_route.tcl flow/top/fastroute.tcl
 	$(call top_stage,flow/common/global_route.tcl)
 
 $(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/common/route.tcl

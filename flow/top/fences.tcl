@@ -275,16 +275,6 @@ set band [list [expr {round($ring_west * $fence_dbu)}] $band_south \
     [expr {round($ring_east * $fence_dbu)}] [$rerank_box yMin]]
 odb::dbBlockage_create $block {*}$band
 
-# Keep the core out of the PLL region
-#
-# Unfenced, the global placer pulled the core's output registers for slices
-# 1 and 3 south beside their hubs, so the paths into them crossed the
-# re-rank twice (-263 ps after the tree). A soft blockage over the region
-# holds the global placer off it, while repair and hold buffers can still be
-# legalized there.
-set pll_region [odb::dbBlockage_create $block [$rerank_box xMin] 0 [$rerank_box xMax] [$rerank_box yMin]]
-$pll_region setSoft
-
 # Drop the taps under it, which the legalizer would flag
 lassign $band band_west band_south band_east band_north
 set dropped 0

@@ -216,6 +216,60 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      -
      -
      - ``top_routing.rst``
+   * - top, south hubs' shared nets split (T2)
+     - global route (stopped in repair)
+     - -263.3 after the tree
+     - -124,299
+     - +14.3
+     - 3,652
+     -
+     -
+     - ``top_routing.rst``
+   * - top, core held north by a soft blockage, new clock root (T4)
+     - detailed route, stopped after three passes
+     - -211.6 after the tree, -464.6 at global route
+     - -46,452
+     - -3.1
+     - 4,506
+     - 118,640 after three passes
+     -
+     - ``top_routing.rst``
+   * - top, T4 with 8 um lanes beside the SRAMs (T6)
+     - global route
+     - -208.1 after the tree
+     - -7,808
+     - +7.6
+     - 36,399
+     -
+     -
+     - ``top_routing.rst``
+   * - top, T4 with a west lane only
+     - global route
+     - -147.8 after the tree
+     - -5,563
+     - +6.1
+     - 14,195
+     -
+     -
+     - ``top_routing.rst``
+   * - top, T4 with the platform's M7 adjustment
+     - global route
+     - as T4
+     -
+     -
+     - 11,791
+     -
+     -
+     - ``top_routing.rst``
+   * - top, T4 without the soft blockage (T8)
+     - detailed route, stopped after seven passes
+     - -528.1 after the tree, -385.2 at global route, -572.6 final
+     - -255,484
+     - -9.1
+     - 3,703
+     - 42,271 router violations
+     -
+     - ``top_routing.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.
@@ -245,3 +299,8 @@ first and stopped once B2 showed the fence to be the cause; it decided nothing a
 ``signoff.csv`` is written by ``signoff run --record`` (the partitions' runs of this pass) and is
 not edited by hand. The committed pictures of this pass are ``slice_routed.png``,
 ``rerank_routed.png`` and ``top_routed.png``.
+
+Runs of the second top pass (T1 to T8, ``top_routing.rst``): T2 ran on the flow of ``c3956b1``
+without its clock root and soft blockage, T3 to T7 on ``c3956b1`` (T6 and the lane and M7 variants
+with the changes named in the record, not committed), and T8 on ``f5c88c8`` with the detailed route
+stopped after pass six. All ran at eight threads on the RTL of ``0a57210``.

@@ -255,10 +255,138 @@ off). DRC failed 28 of 31 rules, among them M3 spacing at the east column edge b
 ports. The rows in ``signoff/pending`` for the top were written from this run while it ran, so no
 run has judged them yet.
 
+Second pass: the ring, the hubs and the clock root
+--------------------------------------------------
+
+The runs of this pass (T1 to T8) start again from the top's floorplan on the partitions' final
+abstracts and views, with the flow of ``c3956b1`` and the changes named below. The congestion map
+of the routed top above was binned by region and the nets in each bin sorted by the places of their
+pins (a throwaway script on ``5_1_grt.odb``). 234 nets crossed the PLL keep-out, and 8,961 of the
+19,822 overflow lay there. 96 of them fed the hubs of slices 1 and 3 at once::
+
+    net1830: u_hub3.slice_fill_data[254] D (267.6, 24.0), u_hub1.slice_fill_data[254] D (183.8, 24.3),
+             driven by place1830 (264.1, 28.4) <- wire3266 (265.1, 229.8) <- u_core.u_fill.beat_data[254]
+
+Slices 1 and 3 take the same fill, bound and command words, so one net fed both south hubs. Its
+Steiner tree branched south of the re-rank, and the branch to the far hub crossed the ring. The
+place stage now splits each such net in the top block (``flow/top/split.tcl``). Each south hub gets
+a buffer of its own in a row above its half of the column, so that every branch runs down the
+re-rank alone. 238 nets are split (476 buffers). In T1 the buffers were marked do-not-touch, and the
+timing-driven placement stopped on them (``RSZ-3006 Failed to insert buffer before loads``), so they
+are left free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - after the tree (setup / hold, ps)
+     - global route overflow
+     - outcome
+   * - T2
+     - split nets, M7 adjustment 0.1
+     - -263.3 / +14.3
+     - 3,652 (ring 8, partition edges 3,308)
+     - core paths cross the re-rank
+   * - T4
+     - T2 with the core kept north, new clock root
+     - -211.6 / +11.4
+     - 4,506 (top block 7,551 in the report)
+     - detailed route does not settle
+   * - T6
+     - T4 with the SRAMs 8 um from both column edges
+     - -208.1 / +7.6
+     - 36,399
+     - rejected
+   * - T4 west
+     - T4 with the stream SRAMs 8 um from the west edge only
+     - -147.8 / +6.1
+     - 14,195
+     - rejected
+   * - T4 M7
+     - T4 with the platform's M7 adjustment of 0.25
+     - as T4
+     - 11,791
+     - rejected
+   * - T8
+     - T4 without the soft blockage
+     - -528.1 / +14.0
+     - 3,703
+     - routed, signed off below
+
+The split left 8 overflow over the ring. In T2 the worst path ran from ``u_core.u_cand.held_odd``
+in the top block to ``u_core.u_fill.fill_valid[3]``, which the placer had put beside hub 3 in the
+PLL region, and crossed the re-rank twice (165 and 138 ps of wire). T4 holds the core in the top
+block with a soft placement blockage over the PLL region, where repair and hold buffers can still be
+legalized. Placed timing rose from -290.8 to +2.7 ps, and the repair at global route reached
++0.05 ps. But the top block then holds 68% of its free area, its global route overflowed at the
+slices' ports beside the SRAMs, and the final incremental route stretched the ingress paths to
+-464.6 ps. The detailed router left 179,573, 143,535 and 118,640 violations after its first three
+passes, at 13 minutes each, and was stopped. Lanes beside the SRAMs for the hubs of slices 0 and 2
+(T6, and the west lane alone) squeezed the logic between the SRAMs and overflowed far more, and the
+platform's M7 adjustment raised the overflow to 11,791, so neither was kept. T8 drops the soft
+blockage. Its route overflows by 3,703, nearly all on M6 at the partitions' port edges, while the
+core's paths cross the re-rank up to four times (-528.1 ps after the tree, -385.2 ps at global
+route).
+
+The clock root was also rebuilt. In the routed top above, the test mux had been legalized 32 um east
+of the PLL output, since it was placed between two rows and snapped into the blocked band, and it
+drove seven registers of the free-running clock besides the start gate. The gate was ICGx1. Each
+partition pin hung on a tap beside the tree's first buffers, so the slices' pins saw 199 to 211 ps
+of slew. The root cells now stand on the sites of the first row above the ring, the gate is ICGx4,
+the free-running registers have a buffer of their own, and each partition pin has a BUFx16f beside
+it (``flow/top/cts.tcl``). On T4's tree at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - before (arrival / slew, ps)
+     - after
+   * - test mux output
+     - 87.2 / 159.7
+     - 56.7 / 73.4
+   * - start gate output
+     - 178.1 / 83.5
+     - 113.3 / 31.2
+   * - ``u_slice0/clk_core``
+     - 395.3 / 199.2
+     - 318.7 / 30.2
+   * - ``u_slice3/clk_core``
+     - 290.4 / 211.5
+     - 198.3 / 23.0
+   * - ``u_rerank/clk_core``
+     - 225.6 / 47.9
+     - 188.8 / 20.7
+
+The hold and repair buffers of these runs land over the re-rank, beyond the legalizer's default
+search, so the scan stitching and the repair after the tree now take the search of the placement
+stage as well (``DPL-0036`` in T3 and T5).
+
+T8 was taken through the detailed route, which stops after its passes for time
+(``DETAILED_ROUTE_END_ITERATION``, six on ``make``'s command line for this run)::
+
+    Number of violations = 82901.     (first pass, 8.7 minutes)
+    Number of violations = 56311.
+    Number of violations = 53574.
+    Number of violations = 45706.
+    Number of violations = 43701.
+    Number of violations = 42724.
+    Number of violations = 42271.     (last pass, 20.7 minutes)
+
+The router took 1 hour 54 minutes and settled at about 42,000 violations, most of them end-of-line
+keep-outs and shorts on M4 to M6, against 57,450 after two passes on the routed top above. Its
+finishing stage and GDS followed; the flow's final report, on its own extraction of the broken
+route, gives setup -572.6 ps and hold +7.6 ps (``6_final.rpt``, estimates). No sign-off run has
+judged T8's layout, so
+the rows in ``signoff/pending`` for the top still give the figures of the routed top above.
+
+
 Not done
 --------
 
-A detailed route that settles. The overflow that remains sits over the PLL ring and over the
-partitions beside the column, where nets between the two halves of the PLL region and along the
-column edges have no room, and the top's cells are at 61.8% after repair. The next floorplan has
-to give those nets room of their own. The slew cap fix of the tree is not yet in the top's run.
+A detailed route that settles. The top block cannot hold the core at a density that routes (68% of
+its free area with the core held north, T4), and a core spread into the PLL region routes better
+but crosses the re-rank on its critical paths (T8). The area of the top's own logic (4,725 um2 of
+cells and taps against the plan's 1,170) is the cause, and the next floorplan or a smaller core has
+to settle it. No sign-off run, flat timing, insertion or floorplan script has been run on T8.

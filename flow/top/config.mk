@@ -60,13 +60,15 @@ export HOLD_MARGIN = 15
 #
 # The global router reports overflow over the partitions and the PLL ring,
 # where it has no capacity and the detailed router has to go round, so the
-# route is allowed to finish congested. The detailed router stops after 20
-# passes, which the partitions needed at most.
+# route is allowed to finish congested. The detailed router stops after its
+# sixth optimization pass (seven passes), because a pass of the top took 9
+# to 21 minutes, and the violations that remain are listed for the next
+# floorplan.
 export FASTROUTE_TCL = flow/top/fastroute.tcl
 export ROUTE_OVER_BLOCKS = flurries_slice flurries_rerank
 export DETAIL_PLACE_MAX_DISPLACEMENT = 1000 400
 export GLOBAL_ROUTE_ALLOW_CONGESTION = 1
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # Finishing
 #

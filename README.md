@@ -12,9 +12,11 @@ fabric clock and a black-box PLL.
 
 The design is **not signed off**. The re-rank partition signs off (SIGNOFF PASS in every mode).
 The slice passes every check but one clock pin's slew (SIGNOFF OPEN, listed in `signoff/pending`).
-The top is routed with violations: its detailed router was stopped after two passes with 57,450
-violations left. Its whole sign-off run ends SIGNOFF FAIL with 18 checks passed, and its flat
-timing, insertion and floorplan scripts fail, as `runs/top_routing.rst` and `signoff/pending` say.
+The top is routed with violations. Its last route (T8 in `runs/top_routing.rst`) splits the south
+hubs' shared nets, which took the overflow over the PLL ring from 9,586 to 8 (T2), and settles at 42,271 router violations
+after seven passes. Its sign-off figures in `signoff/pending` still come from the earlier routed
+top, because no sign-off run has judged T8's layout yet, and the earlier top's run ended SIGNOFF FAIL
+with 18 checks passed. The top's crossings and fixed AXI fields are now listed in its configuration.
 
 **RTL freeze** is declared at commit `0a57210`: the RTL in `rtl/` at that commit is the one every
 run of this pass was made from. A later RTL change needs a reason from a report, a review finding
@@ -69,8 +71,11 @@ the kit's typical-only SRAM views are estimates.
 * The slice misses one clock pin slew (61.6 ps against 60 ps at TT) at a register 34 um from its
   leaf buffer, listed in `signoff/pending`. A stronger buffer needs the net routed again, and the
   detailed router crashed on the routed slice when asked to.
-* The top's sign-off configuration has no `[[crossing]]` entries for its 969 crossings and no
-  `[[allow]]` entries for the AXI fields that the interface ties or leaves unread.
+* The top block cannot hold the core at a density that routes: held north by a soft blockage
+  (68% of its free area) the detailed route did not settle (118,640 violations after three
+  passes), and spread into the PLL region the core's paths cross the re-rank (-528 ps after the
+  tree, T8). The top's own cells take 4,725 um2 against the plan's 1,170.
+* No sign-off run, flat timing, insertion or floorplan script has been run on T8.
 * The top's sign-off DRC finds M3 spacing markers at the east column edge beside slice 3's ports
   (279.24, 32.05 um), which fits the weakness of top vias inside the partition port openings,
   where the partition has metal of its own. The cause has not been traced.

@@ -303,4 +303,5 @@ not edited by hand. The committed pictures of this pass are ``slice_routed.png``
 Runs of the second top pass (T1 to T8, ``top_routing.rst``): T2 ran on the flow of ``c3956b1``
 without its clock root and soft blockage, T3 to T7 on ``c3956b1`` (T6 and the lane and M7 variants
 with the changes named in the record, not committed), and T8 on ``f5c88c8`` with the detailed route
-stopped after pass six. All ran at eight threads on the RTL of ``0a57210``.
+stopped after pass six. All ran at eight threads on the RTL of ``0a57210``. ``pictures/top_routed.png``
+now shows T8 after routing.

@@ -8,7 +8,7 @@ read manager, and returns the 16 nearest codes of each query on an AXI4-Stream o
 holds four hardened scan slices, one hardened re-rank partition, the clock-domain crossings to the
 fabric clock and a black-box PLL.
 
-![Top level after routing, with the partitions as abstracts](runs/pictures/top_routed.png)
+![Top level after routing (run T8), with the partitions as abstracts](runs/pictures/top_routed.png)
 
 The design is **not signed off**. The re-rank partition signs off (SIGNOFF PASS in every mode).
 The slice passes every check but one clock pin's slew (SIGNOFF OPEN, listed in `signoff/pending`).
@@ -39,7 +39,7 @@ the kit's typical-only SRAM views are estimates.
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
 | top setup slack, placed, SS | WNS >= -47 ps | -90.6 ps, core unfenced, on the partitions' final views (estimate) | `runs/top_routing.rst` |
-| top setup / hold slack, routed | >= 0 | -204.2 / +11.5 ps (flow extraction, partitions' views, estimate) | `runs/top_routing.rst` |
+| top setup / hold slack, routed | >= 0 | -572.6 / +7.6 ps (T8 on `f5c88c8`, flow extraction of a route with 42,271 violations, partitions' views, estimate) | `runs/top_routing.rst` |
 | slice setup / hold slack, routed | >= 0 | +10.1 / +10.2 ps (estimate) | sign-off run of the slice, `runs/partition_routing.rst` |
 | re-rank setup / hold slack, routed | >= 0 | +55.9 / +12.4 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/partition_routing.rst` |
 | die aspect, long edge north | 1.5:1 | 452.736 x 301.86 um (1.4998:1) | `doc/spec.rst`, Floorplan |
@@ -50,7 +50,7 @@ the kit's typical-only SRAM views are estimates.
 | insertion delay from the PLL | at most 595 ps | mean 627.6 ps, max 752.9 ps in slice 3 (estimates); from their own pins slice max 315.5 ps, re-rank 249.2 ps against a 250 ps share | `make check-insertion` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 17, re-rank 26 / 17, top 29 / 17 | signoff mutants check on the bench of `6d8290d` |
 | code coverage of the bench | 90% lines and branches | top 98.4 / 97.0% (earlier pass); every level passes in the sign-off runs of this pass | signoff coverage check |
-| DRC, LVS, routing | no error | slice and re-rank pass; top fails (57,450 router violations after two passes) | sign-off runs |
+| DRC, LVS, routing | no error | slice and re-rank pass; top fails (sign-off run on the earlier top; T8 has 42,271 router violations after seven passes and no sign-off run) | sign-off runs, `runs/top_routing.rst` |
 
 ## Open
 

@@ -270,6 +270,15 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 42,271 router violations
      -
      - ``top_routing.rst``
+   * - top, T8 finished again with nets renamed apart from instances, whole sign-off run
+     - sign-off (SIGNOFF FAIL, 20 checks passed)
+     - -572.6
+     - -329,700
+     - +11.3
+     -
+     - 38,416 routing markers, 8,658 shorts, 6,458 deck markers
+     - 5,272.3
+     - ``top_routing.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.
@@ -305,3 +314,8 @@ without its clock root and soft blockage, T3 to T7 on ``c3956b1`` (T6 and the la
 with the changes named in the record, not committed), and T8 on ``f5c88c8`` with the detailed route
 stopped after pass six. All ran at eight threads on the RTL of ``0a57210``. ``pictures/top_routed.png``
 now shows T8 after routing.
+
+T8's finishing stage and GDS were run again on the flow of this pass, which renames the split
+buffers' nets apart from their instances (``flow/top/names.tcl``); the sign-off run, flat timing,
+insertion, scan, VT, IR and floorplan scripts ran on that database. Its figures in ``signoff.csv``
+were written by ``signoff run --record``.

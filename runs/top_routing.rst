@@ -382,6 +382,104 @@ judged T8's layout, so
 the rows in ``signoff/pending`` for the top still give the figures of the routed top above.
 
 
+Sign-off of T8
+--------------
+
+The first whole sign-off run on T8 stopped its gate-level simulation and IR check in Yosys::
+
+    ERROR: Cannot add cell `\split_east_0' because a signal with the same name was already created
+
+and the own scan simulation stopped in Verilator on the same names (``Instance has the same name
+as variable``). ``split.tcl`` gives each split buffer and its output net one name, and a Verilog
+module has one name space for both. The top's finishing stage now renames such nets with the suffix
+``_net`` (``flow/top/names.tcl``, given to ``finish.tcl`` as ``FINISH_ECO``); on T8 it renamed 476.
+Finishing and the GDS were run again from T8's ``5_2_route.odb``. The flow's final report then gave
+setup -572.6 ps and hold +11.3 ps, where the first finishing run had given +7.6 ps; the cause of
+the difference was not traced. The scan simulation also needed a model of the start gate's
+``ICGx4_ASAP7_75t_R`` (``models/``), since the Liberty gives a clock gate no function.
+
+The whole run (``signoff run signoff/flurries_top.toml -j 8 --record``, 42 minutes) ended::
+
+    SIGNOFF FAIL flurries_top (not signed off): 20 passed; failed: routing, slack, record;
+    open: grid, ir, drc, lvs, clocks, electrical, levels
+
+Twenty checks passed, among them equiv, gatesim, rtl, crossings, structure, bench, coverage,
+mutants, constrained, sdc, exceptions, corners, macros and power. ``record`` failed only because its
+pending row had nothing failing under it, and that row was removed. The misses, each now in
+``signoff/pending`` with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T8
+     - earlier routed top
+   * - setup, func (SS / TT / FF)
+     - -572.6 / -300.5 / -146.6 ps; 1,899 of 14,397 endpoints at SS
+     - -203.9 ps at SS, 589 endpoints
+   * - hold (sign-off figure)
+     - +11.3 ps
+     - met
+   * - output setup at ``scan_out[5]`` (SS)
+     - -270.8 ps
+     - -82.4 ps
+   * - clock slew at TT
+     - 318.2 ps, 1,282 of 6,128 pins over 60 ps
+     - 163.5 ps, 1,661 pins
+   * - routing markers / shorts
+     - 38,416 / 8,658
+     - about 57,000
+   * - DRC (kit deck, 286 of 1,426 windows)
+     - 6,458 markers in 21 rules
+     - failed
+   * - LVS
+     - 206 shorts, 1 VSS open
+     - 584 shorts, 1 VSS open
+   * - grid
+     - 100 VSS pins cut off
+     - 87
+   * - IR drop
+     - VDD 321% at a cut-off clock buffer, VSS not in one piece; VDDA 0.62%, VSSA 0.27%
+     - VDD 339%
+
+The router's markers are not spread over the top block. 21,559 of the 31,115 in T8's
+``5_2_route_drc.rpt`` lie in the band between the read SRAMs and the re-rank (x 221.6 to 279.1 um,
+y 223.8 to 260.1 um), 4,683 at the ports of slices 1 and 3 beside the PLL region, and 97 over the
+re-rank. A map of placed cell area in 10 um bins of ``6_final.odb`` (a throwaway script) shows why::
+
+    y \ x  170  180  190  200  210  220  230  240  250  260  270
+    250     37   64   65   68   40   57   79   72   50   60   51
+    240     49   72   73   65   63   50   74   70   89   96   63
+    230     47   89   97   89   92   70   52   98   98   97   62    (% of the bin's area)
+
+The band under the read SRAMs, where the read data fans out to the four hubs and the re-rank, is
+filled to 89 to 98% by cells. It holds 5,345 cells with synthesized names, 1,318 named core cells, 785 repair buffers of long wires, 656
+timing repair cells, 381 hold buffers and 256 split buffers. Global placement stops at an overflow
+of 0.4 (``flow/top/place.tcl``), and legalization and the later repairs pack these clumps solid.
+
+The own scripts on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make check-flat LEVEL=top``
+     - func SS -572.6 ps setup (TNS -335,160 ps), +26.6 ps hold; func FF -146.6 / +7.9 ps; capture
+       and shift met at SS (+402.1 / +39.6) and FF (+622.3 / +14.4). Budgets: 5 misses at SS
+       (inputs of slices 1 to 3 and the re-rank, the re-rank's outputs), 2 at FF. FAIL
+   * - ``make check-insertion``
+     - mean 559.2 ps, max 647.5 ps in slice 2 against 595 ps (earlier top: 627.6 / 752.9). FAIL
+   * - ``make top-check``
+     - aspect 1.500, pin order and VDDA/VSSA pass; utilization 63.7% of 12,466 um2 against 54%,
+       4 signal nets with a wire in the PLL keep-out (earlier top: 225). FAIL
+   * - ``make check-vt LEVEL=top``
+     - SLVT 7.9% of 33,038 cells. PASS
+   * - ``make check-scan LEVEL=top``
+     - 12 chains shift all 27,495 scan flops of the top and its five partitions. PASS
+   * - ``make check-ir LEVEL=top``
+     - VDD 321%, VSS unreported, VDDA 0.62%, VSSA 0.27%. FAIL
+
 Not done
 --------
 
@@ -389,4 +487,4 @@ A detailed route that settles. The top block cannot hold the core at a density t
 its free area with the core held north, T4), and a core spread into the PLL region routes better
 but crosses the re-rank on its critical paths (T8). The area of the top's own logic (4,725 um2 of
 cells and taps against the plan's 1,170) is the cause, and the next floorplan or a smaller core has
-to settle it. No sign-off run, flat timing, insertion or floorplan script has been run on T8.
+to settle it. Within the top block, the band under the read SRAMs is where the route fails.

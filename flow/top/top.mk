@@ -155,8 +155,8 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/common/global_route.tc
 $(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/common/route.tcl
 	$(call top_stage,flow/common/route.tcl)
 
-$(top_results)/6_final.gds: $(top_results)/5_2_route.odb flow/common/finish.tcl
-	$(call top_stage,flow/common/finish.tcl)
+$(top_results)/6_final.gds: $(top_results)/5_2_route.odb flow/common/finish.tcl flow/top/names.tcl
+	$(call top_stage,flow/common/finish.tcl) FINISH_ECO=$(abspath flow/top/names.tcl)
 	$(top_gds) do-gds
 
 # Floorplan targets of the top, final when routed

@@ -28,7 +28,7 @@ for tool in yosys verilator; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 models=(
-  AO22x2_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R ICGx1_ASAP7_75t_R INVx2_ASAP7_75t_R
+  AO22x2_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R INVx2_ASAP7_75t_R
   cluster_pll fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64 fakeregfile_64x64
 )
 sources=()
@@ -79,7 +79,7 @@ script="$build/cells.ys"
 for file in "${liberty[@]}"; do
   echo "read_liberty -ignore_miss_func -overwrite $file" >> "$script"
 done
-for model in "${models[@]:0:4}"; do
+for model in "${models[@]:0:5}"; do
   echo "delete $model" >> "$script"
 done
 echo "write_verilog -noattr $build/cells.v" >> "$script"

@@ -13,10 +13,12 @@ fabric clock and a black-box PLL.
 The design is **not signed off**. The re-rank partition signs off (SIGNOFF PASS in every mode).
 The slice passes every check but one clock pin's slew (SIGNOFF OPEN, listed in `signoff/pending`).
 The top is routed with violations. Its last route (T8 in `runs/top_routing.rst`) splits the south
-hubs' shared nets, which took the overflow over the PLL ring from 9,586 to 8 (T2), and settles at 42,271 router violations
-after seven passes. Its sign-off figures in `signoff/pending` still come from the earlier routed
-top, because no sign-off run has judged T8's layout yet, and the earlier top's run ended SIGNOFF FAIL
-with 18 checks passed. The top's crossings and fixed AXI fields are now listed in its configuration.
+hubs' shared nets, which took the overflow over the PLL ring from 9,586 to 8 (T2), and settles at
+42,271 router violations after seven passes. Its whole sign-off run ended SIGNOFF FAIL with 20
+checks passed (equivalence, gate-level simulation, crossings, bench, coverage and mutants among
+them); routing and slack fail, and grid, IR, DRC, LVS, clocks, electrical and levels are open, each
+with its figure in `signoff/pending`. Most of the router's violations lie in one band between the
+read SRAMs and the re-rank, where placed cells fill up to 98% of the area.
 
 **RTL freeze** is declared at commit `0a57210`: the RTL in `rtl/` at that commit is the one every
 run of this pass was made from. A later RTL change needs a reason from a report, a review finding
@@ -25,10 +27,11 @@ or a failing test, named in its commit message.
 ## Targets and results
 
 Figures come from the runs named beside them (records in `runs/`). The partitions' routed figures
-come from the RTL of `0a57210` and the flow of `c59f036`, the top's routed run from the flow of
-`5acc658` to `c59f036` (`runs/top_routing.rst` says which stage used which); the commits behind
-earlier figures are listed at the end of `runs/README.rst`. Figures that rest on
-the kit's typical-only SRAM views are estimates.
+come from the RTL of `0a57210` and the flow of `c59f036`. The top's routed figures come from T8:
+placement to detailed route on the flow of `f5c88c8`, finishing and GDS again with the renaming of
+nets apart from instances (`flow/top/names.tcl`, this pass), and its sign-off run on that GDS
+(`runs/top_routing.rst`). The commits behind earlier figures are listed at the end of
+`runs/README.rst`. Figures that rest on the kit's typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,50 +42,53 @@ the kit's typical-only SRAM views are estimates.
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
 | top setup slack, placed, SS | WNS >= -47 ps | -90.6 ps, core unfenced, on the partitions' final views (estimate) | `runs/top_routing.rst` |
-| top setup / hold slack, routed | >= 0 | -572.6 / +7.6 ps (T8 on `f5c88c8`, flow extraction of a route with 42,271 violations, partitions' views, estimate) | `runs/top_routing.rst` |
+| top setup / hold slack, routed | >= 0 | -572.6 / +11.3 ps at SS / FF (T8 on `f5c88c8` with the finishing of this pass, partitions' views, estimate) | sign-off run of the top, `runs/top_routing.rst` |
 | slice setup / hold slack, routed | >= 0 | +10.1 / +10.2 ps (estimate) | sign-off run of the slice, `runs/partition_routing.rst` |
 | re-rank setup / hold slack, routed | >= 0 | +55.9 / +12.4 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/partition_routing.rst` |
 | die aspect, long edge north | 1.5:1 | 452.736 x 301.86 um (1.4998:1) | `doc/spec.rst`, Floorplan |
-| utilization | 52% partitions, 54% top | slice 51.6%, re-rank 50.6% (placed); top 61.8% routed | `runs/partition_routing.rst`, `make top-check` |
-| SLVT share | at most 32% | slice 5.1%, re-rank 4.7%, top 7.8% (routed) | `make check-vt` |
+| utilization | 52% partitions, 54% top | slice 51.6%, re-rank 50.6% (placed); top 63.7% routed (T8) | `runs/partition_routing.rst`, `make top-check` |
+| SLVT share | at most 32% | slice 5.1%, re-rank 4.7%, top 7.9% (routed, T8) | `make check-vt` |
 | channels | at most 12 um | none (partitions abut) | `runs/top_placement.rst` |
-| static IR drop | 0.6% partition, 1.4% top | slice VDD 0.42% / VSS 0.41%, re-rank VDD 0.32% / VSS 0.13% (estimates); top in `runs/top_routing.rst` | sign-off runs, `make check-ir` |
-| insertion delay from the PLL | at most 595 ps | mean 627.6 ps, max 752.9 ps in slice 3 (estimates); from their own pins slice max 315.5 ps, re-rank 249.2 ps against a 250 ps share | `make check-insertion` |
+| static IR drop | 0.6% partition, 1.4% top | slice VDD 0.42% / VSS 0.41%, re-rank VDD 0.32% / VSS 0.13% (estimates); top VDDA 0.62%, VSSA 0.27%, VDD 321% at a cut-off clock buffer, VSS not in one piece (T8) | sign-off runs, `make check-ir` |
+| insertion delay from the PLL | at most 595 ps | mean 559.2 ps, max 647.5 ps in slice 2 (T8, estimates); from their own pins slice max 315.5 ps, re-rank 249.2 ps against a 250 ps share | `make check-insertion` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 17, re-rank 26 / 17, top 29 / 17 | signoff mutants check on the bench of `6d8290d` |
 | code coverage of the bench | 90% lines and branches | top 98.4 / 97.0% (earlier pass); every level passes in the sign-off runs of this pass | signoff coverage check |
-| DRC, LVS, routing | no error | slice and re-rank pass; top fails (sign-off run on the earlier top; T8 has 42,271 router violations after seven passes and no sign-off run) | sign-off runs, `runs/top_routing.rst` |
+| DRC, LVS, routing | no error | slice and re-rank pass; top fails: 38,416 routing markers, 8,658 shorts, 6,458 deck markers in the windows run, 206 LVS shorts and one open (T8) | sign-off runs, `runs/top_routing.rst` |
 
 ## Open
 
-* The top's detailed route does not settle. The global route after the clock tree overflows by
-  19,822, nearly all over the PLL ring and over the partitions beside the column, where the global
-  router has no capacity. The detailed router was stopped after two passes with 57,450
-  violations, and 225 signal nets have a wire in the PLL keep-out. The top's routing, DRC, LVS,
-  electrical and timing checks fail until the next floorplan gives the nets across the ring and
-  along the column edges room of their own (`runs/top_routing.rst`).
-* Top timing, flat across the levels (`make check-flat LEVEL=top`): setup -204.1 ps in function
-  mode at SS, hold -29.0 ps at FF at slice 3's input registers; capture and shift modes are met.
-  The port budgets could not be compared, because the script finds no timed port on a partition
-  instance, so that part of the check fails until it reads the ports' leaf pins.
-* Insertion delay from the PLL: mean 627.6 ps, max 752.9 ps in slice 3, against 595 ps; the slice's
+Figures here come from T8 and its sign-off run (`runs/top_routing.rst`, "Sign-off of T8") unless
+named otherwise.
+
+* The top's detailed route does not settle (42,271 violations after seven passes). 21,559 of the
+  router's 31,115 reported markers lie in the band between the read SRAMs and the re-rank, where
+  the read data fans out to the four hubs and the re-rank, and placed cells fill 89 to 98% of
+  10 um bins; most of the rest are at the ports of slices 1 and 3. The top's routing, DRC, LVS,
+  grid, IR, clock slew and electrical checks fail or stay open until that band routes.
+* The top block cannot hold the core at a density that routes: held north by a soft blockage
+  (68% of its free area) the detailed route did not settle (118,640 violations after three
+  passes), and spread into the PLL region the core's paths cross the re-rank. The top's own cells
+  take 4,725 um2 against the plan's 1,170, and its utilization is 63.7% against 54%.
+* Top timing, flat across the levels (`make check-flat LEVEL=top`): setup -572.6 ps in function
+  mode at SS and -146.6 ps at FF, hold met (+26.6 ps at SS, +7.9 ps at FF); capture and shift modes
+  are met. Seven port budget misses (five at SS, two at FF), on the inputs of slices 1 to 3 and the
+  re-rank and the re-rank's outputs.
+* Insertion delay from the PLL: mean 559.2 ps, max 647.5 ps in slice 2, against 595 ps; the slice's
   own tree takes up to 315.5 ps of it against its 250 ps share.
-* The top's utilization after repair is 61.8% against 54%, and the core's clock tree was built
-  before the tree's slew cap was corrected (1,661 of 6,128 clock pins over 60 ps at TT).
+* The top's clock tree leaves 1,282 of 6,128 clock pins over 60 ps at TT (318.2 ps at slice 2's
+  hub registers in the broken band).
+* Four signal nets of the top have a wire in the PLL keep-out (`make top-check`).
 * The slice misses one clock pin slew (61.6 ps against 60 ps at TT) at a register 34 um from its
   leaf buffer, listed in `signoff/pending`. A stronger buffer needs the net routed again, and the
   detailed router crashed on the routed slice when asked to.
-* The top block cannot hold the core at a density that routes: held north by a soft blockage
-  (68% of its free area) the detailed route did not settle (118,640 violations after three
-  passes), and spread into the PLL region the core's paths cross the re-rank (-528 ps after the
-  tree, T8). The top's own cells take 4,725 um2 against the plan's 1,170.
-* No sign-off run, flat timing, insertion or floorplan script has been run on T8.
-* The top's sign-off DRC finds M3 spacing markers at the east column edge beside slice 3's ports
-  (279.24, 32.05 um), which fits the weakness of top vias inside the partition port openings,
-  where the partition has metal of its own. The cause has not been traced.
+* The top's sign-off DRC finds M3 spacing and width markers at the east column edge beside slice
+  2's ports (279.24, 269.81 um and 279.28, 280.96 um), which fits the weakness of top vias inside
+  the partition port openings, where the partition has metal of its own. The cause has not been
+  traced.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
-  `check-vt`, `check-scan`, `check-ir` (`LEVEL=slice|rerank|top`) and `make top-check`. Results of
-  this pass: SLVT and scan shift pass at every level (12 chains, 27,495 flops at the top), IR
-  passes in both partitions, `top-check` fails on utilization and the keep-out wires.
+  `check-vt`, `check-scan`, `check-ir` (`LEVEL=slice|rerank|top`) and `make top-check`. On T8:
+  SLVT and scan shift pass (12 chains, 27,495 flops at the top), IR passes in both partitions and
+  on VDDA and VSSA, and `top-check`, flat timing, insertion and the top's VDD/VSS IR fail.
 
 ## Choices made from the first results
 

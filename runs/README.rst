@@ -270,6 +270,15 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 42,271 router violations
      -
      - ``top_routing.rst``
+   * - top, P1: T8 with one site of padding on each side of every cell
+     - global route, stopped
+     - -398.1 placed, -558.3 after the tree
+     -
+     - +13.0
+     - 5,540
+     -
+     -
+     - ``top_routing.rst``
    * - top, T8 finished again with nets renamed apart from instances, whole sign-off run
      - sign-off (SIGNOFF FAIL, 20 checks passed)
      - -572.6
@@ -318,4 +327,6 @@ now shows T8 after routing.
 T8's finishing stage and GDS were run again on the flow of this pass, which renames the split
 buffers' nets apart from their instances (``flow/top/names.tcl``); the sign-off run, flat timing,
 insertion, scan, VT, IR and floorplan scripts ran on that database. Its figures in ``signoff.csv``
-were written by ``signoff run --record``.
+were written by ``signoff run --record``. P1 ran at eight threads from T8's
+``2_4_pdn.odb`` with the change named in its record, in a scratch copy of this pass's flow, and is
+not committed.

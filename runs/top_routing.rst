@@ -480,6 +480,36 @@ The own scripts on the same layout:
    * - ``make check-ir LEVEL=top``
      - VDD 321%, VSS unreported, VDDA 0.62%, VSSA 0.27%. FAIL
 
+Placement trial P1: padding in the placer
+-----------------------------------------
+
+To spread the clumps, P1 took T8 again from its ``2_4_pdn.odb`` with one site of padding on each
+side of every cell (``set_placement_padding -global -left 1 -right 1``) and the placer's
+routability mode added to the timing-driven pass, in a scratch copy of the flow (not committed).
+The routability mode never started, since the pass still stops at an overflow of 0.4. The densest
+10 um bin under the read SRAMs fell from 97% to 86% of placed cell area (``3_place.odb``), but
+every other figure got worse, so P1 was stopped at global route and not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T8
+     - P1
+   * - placed setup (flow report)
+     - -327.9 ps
+     - -398.1 ps
+   * - setup / hold after the tree
+     - -528.1 / +14.0 ps
+     - -558.3 / +13.0 ps
+   * - global route overflow before repair
+     - 3,703 (M6 3,352)
+     - 5,540 (M6 3,869, M3 616)
+
+Padding spreads the cells but not the wires that meet in the band, and the longer paths cost
+timing. The band needs fewer nets through it, or more room beside the read SRAMs, rather than a
+lower cell density alone.
+
 Not done
 --------
 

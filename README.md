@@ -64,7 +64,10 @@ named otherwise.
   router's 31,115 reported markers lie in the band between the read SRAMs and the re-rank, where
   the read data fans out to the four hubs and the re-rank, and placed cells fill 89 to 98% of
   10 um bins; most of the rest are at the ports of slices 1 and 3. The top's routing, DRC, LVS,
-  grid, IR, clock slew and electrical checks fail or stay open until that band routes.
+  grid, IR, clock slew and electrical checks fail or stay open until that band routes. Padding
+  every cell by a site (P1) lowered the band's peak to 86% but raised the global route overflow
+  to 5,540 and cost 30 ps after the tree, so it was not kept: the band needs fewer nets through
+  it or more room beside the read SRAMs.
 * The top block cannot hold the core at a density that routes: held north by a soft blockage
   (68% of its free area) the detailed route did not settle (118,640 violations after three
   passes), and spread into the PLL region the core's paths cross the re-rank. The top's own cells

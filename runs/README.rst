@@ -324,9 +324,9 @@ with the changes named in the record, not committed), and T8 on ``f5c88c8`` with
 stopped after pass six. All ran at eight threads on the RTL of ``0a57210``. ``pictures/top_routed.png``
 now shows T8 after routing.
 
-T8's finishing stage and GDS were run again on the flow of this pass, which renames the split
+T8's finishing stage and GDS were run again on the flow of ``57b3d4a``, which renames the split
 buffers' nets apart from their instances (``flow/top/names.tcl``); the sign-off run, flat timing,
 insertion, scan, VT, IR and floorplan scripts ran on that database. Its figures in ``signoff.csv``
 were written by ``signoff run --record``. P1 ran at eight threads from T8's
-``2_4_pdn.odb`` with the change named in its record, in a scratch copy of this pass's flow, and is
-not committed.
+``2_4_pdn.odb`` with the change named in its record, in a scratch copy of the flow of ``57b3d4a``, and is
+not committed. It has no committed picture: its database was not kept.

@@ -392,7 +392,8 @@ The first whole sign-off run on T8 stopped its gate-level simulation and IR chec
 and the own scan simulation stopped in Verilator on the same names (``Instance has the same name
 as variable``). ``split.tcl`` gives each split buffer and its output net one name, and a Verilog
 module has one name space for both. The top's finishing stage now renames such nets with the suffix
-``_net`` (``flow/top/names.tcl``, given to ``finish.tcl`` as ``FINISH_ECO``); on T8 it renamed 476.
+``_net`` (``flow/top/names.tcl`` of commit ``57b3d4a``, given to ``finish.tcl`` as ``FINISH_ECO``);
+on T8 it renamed 476.
 Finishing and the GDS were run again from T8's ``5_2_route.odb``. The flow's final report then gave
 setup -572.6 ps and hold +11.3 ps, where the first finishing run had given +7.6 ps; the cause of
 the difference was not traced. The scan simulation also needed a model of the start gate's
@@ -485,7 +486,8 @@ Placement trial P1: padding in the placer
 
 To spread the clumps, P1 took T8 again from its ``2_4_pdn.odb`` with one site of padding on each
 side of every cell (``set_placement_padding -global -left 1 -right 1``) and the placer's
-routability mode added to the timing-driven pass, in a scratch copy of the flow (not committed).
+routability mode added to the timing-driven pass, in a scratch copy of the flow of ``57b3d4a`` (the change not committed). Its database was not
+kept, so it has no picture.
 The routability mode never started, since the pass still stops at an overflow of 0.4. The densest
 10 um bin under the read SRAMs fell from 97% to 86% of placed cell area (``3_place.odb``), but
 every other figure got worse, so P1 was stopped at global route and not kept:

@@ -19,6 +19,8 @@ checks passed (equivalence, gate-level simulation, crossings, bench, coverage an
 them); routing and slack fail, and grid, IR, DRC, LVS, clocks, electrical and levels are open, each
 with its figure in `signoff/pending`. Most of the router's violations lie in one band between the
 read SRAMs and the re-rank, where placed cells fill up to 98% of the area.
+Closed: the re-rank's sign-off, every slice check but that one slew, and the top's 20 passing
+checks. Open: everything under Open below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit `0a57210`: the RTL in `rtl/` at that commit is the one every
 run of this pass was made from. A later RTL change needs a reason from a report, a review finding
@@ -29,7 +31,7 @@ or a failing test, named in its commit message.
 Figures come from the runs named beside them (records in `runs/`). The partitions' routed figures
 come from the RTL of `0a57210` and the flow of `c59f036`. The top's routed figures come from T8:
 placement to detailed route on the flow of `f5c88c8`, finishing and GDS again with the renaming of
-nets apart from instances (`flow/top/names.tcl`, this pass), and its sign-off run on that GDS
+nets apart from instances (`flow/top/names.tcl`, commit `57b3d4a`), and its sign-off run on that GDS
 (`runs/top_routing.rst`). The commits behind earlier figures are listed at the end of
 `runs/README.rst`. Figures that rest on the kit's typical-only SRAM views are estimates.
 
@@ -42,7 +44,7 @@ nets apart from instances (`flow/top/names.tcl`, this pass), and its sign-off ru
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
 | top setup slack, placed, SS | WNS >= -47 ps | -90.6 ps, core unfenced, on the partitions' final views (estimate) | `runs/top_routing.rst` |
-| top setup / hold slack, routed | >= 0 | -572.6 / +11.3 ps at SS / FF (T8 on `f5c88c8` with the finishing of this pass, partitions' views, estimate) | sign-off run of the top, `runs/top_routing.rst` |
+| top setup / hold slack, routed | >= 0 | -572.6 ps at SS / +11.3 ps worst hold over the corners (T8 on `f5c88c8`, finished again on `57b3d4a`, partitions' views, estimate) | sign-off run of the top, `runs/top_routing.rst` |
 | slice setup / hold slack, routed | >= 0 | +10.1 / +10.2 ps (estimate) | sign-off run of the slice, `runs/partition_routing.rst` |
 | re-rank setup / hold slack, routed | >= 0 | +55.9 / +12.4 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/partition_routing.rst` |
 | die aspect, long edge north | 1.5:1 | 452.736 x 301.86 um (1.4998:1) | `doc/spec.rst`, Floorplan |

@@ -73,3 +73,12 @@ max = 2200
 [[goal]]
 figure = "bench_rerank_cycles"
 max = 32
+
+# Die outline that the planned utilization gives over the areas measured after
+# the first full pass: each partition's cells and SRAMs at 52% (slice 26,306,
+# re-rank 18,319 um2), the top's own cells, SRAMs and PLL at 54% with the
+# 1,280 um2 keep-out ring (15,858 um2); 139,403 um2 in all, about 456.0 x 304.0 um
+# at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 140000

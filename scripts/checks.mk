@@ -42,3 +42,16 @@ check-scan:
 
 check-ir:
 	python3 scripts/check_ir.py $(LEVEL) $(or $(IR),build/signoff/flurries_$(LEVEL)/ir)
+
+.PHONY: check-density top-area
+
+# Placed cell density in 10 um bins (DB overrides the placed database)
+check-density:
+	CHECK_DB=$(or $(DB),$(call level_results,$(LEVEL))/3_place.odb) \
+	openroad -exit -no_init -no_splash -threads 1 scripts/check_density.tcl
+
+# Top cell area by module (DB: a top database or its synthesized netlist)
+top-area:
+	AREA_DB=$(or $(DB),$(wildcard $(call level_results,top)/6_final.odb),$(call level_results,top)/3_place.odb) \
+	FLOW_HOME=$(FLOW_HOME) AREA_LEFS="$(wildcard build/flow/top/abstract/flurries_slice.lef build/flow/top/abstract/flurries_rerank.lef)" \
+	openroad -exit -no_init -no_splash -threads 1 scripts/top_area.tcl

@@ -42,7 +42,8 @@
     "rtl/top/flurries_fabric_ingress.sv",
     "rtl/top/flurries_fabric_read.sv",
     "rtl/top/flurries_top.sv",
-    "rtl/top/flurries_top_hub.sv"
+    "rtl/top/flurries_top_hub.sv",
+    "rtl/top/flurries_top_hub_pair.sv"
   ],
   "inc": [],
   "clocks": [

@@ -64,6 +64,7 @@
       "rtl/top/flurries_fabric_read.sv",
       "rtl/top/flurries_top.sv",
       "rtl/top/flurries_top_hub.sv",
+      "rtl/top/flurries_top_hub_pair.sv",
       "tb/flurries_tb_pkg.sv",
       "tb/flurries_tb.sv",
       "tb/flurries_tb_axi_memory.sv",

@@ -26,8 +26,8 @@ as follows:
 #. BEGIN clears the 16 result lists and all bounds.
 #. Each SEGMENT packet gives the base address and code count of one list segment. The top reads
    the segment's codes and factors over the AXI4 read manager, writes them into the slices over
-   the fill buses, and starts a pass. Every fill bus passes through a register stage (the slice
-   hub) on its way out of the top.
+   the fill buses, and starts a pass. Every fill bus passes through one register stage in the top
+   on its way to the slice.
 #. In a pass the four slices scan in lockstep. Each lane reads one 256-dimension chunk of one code
    per cycle, ANDs it with the same chunk of the four query planes, and counts the ones. After four
    chunks the estimator turns the plane sums and the code's factors into a lower bound LB, and the
@@ -55,9 +55,9 @@ Levels
      - Contents
    * - ``flurries_top``
      - 1
-     - 26,589 (own logic)
+     - 25,399 (own logic)
      - crossings, packet decode, reload and read manager, candidate arbiter, bound stage, slice
-       hubs (``u_hub0`` to ``u_hub3``), PLL
+       pair banks (``u_hub_north``, ``u_hub_south``) and hubs (``u_hub0`` to ``u_hub3``), PLL
    * - ``flurries_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
      - 28,400
@@ -303,7 +303,7 @@ These are starting points. Long paths are cut in the RTL until placed timing at 
 with scan flops, clock gates, OCV and uncertainty, is within 5% of the period.
 
 The bound loop has a fixed latency of 4 cycles from the re-rank's k-th register: the re-rank's
-output port register, the slice's hub register in the top, the slice's input port register and the
+output port register, the pair bank register in the top, the slice's input port register and the
 bound table write. Slices 1 and 3 get the same stage count as slices 0 and 2, although their nets
 are longer.
 
@@ -342,32 +342,48 @@ pass of 32 candidates, 1,088 reload cycles and 32 re-rank cycles a candidate.
 Slice hubs
 ----------
 
-Every slice port is registered once in the top, in a hub (``flurries_top_hub``, instances
-``u_hub0`` to ``u_hub3``) between the core controller and the slice. All four slices get the same
-stage, so they see equal latencies. The hubs of slices 1 and 3 are placed in the PLL region next to
-their slices' ports, so a net from the core controller crosses the re-rank in one cycle and the
-hub drives the slice in the next. The stage was added because the top's trial placement failed
-setup by 341.5 ps on the paths to slices 1 and 3 when they had to cross the column in one cycle.
+Every slice port is registered once in the top, between the core controller and the slice. A
+signal that all four slices take the same is registered once for each slice pair, in a pair bank
+(``flurries_top_hub_pair``). ``u_hub_north`` serves slices 0 and 2 and ``u_hub_south`` serves
+slices 1 and 3. The core controller drives each shared signal once, and synthesis keeps both banks,
+so each bank can sit near its own two slices. A signal of one slice has a hub for that slice
+(``flurries_top_hub``, instances ``u_hub0`` to ``u_hub3``). The low 64 bits of the fill data are
+per slice, because a factor beat carries a different quarter for each slice, and so is the slot
+limit in ``cmd_op[10:3]``.
+
+Both stages are one register deep, so every slice sees every field with the same latency. The
+south bank and the hubs of slices 1 and 3 serve the slices whose ports face the PLL region, so a
+net from the core controller crosses the re-rank in one cycle and the register drives the slice in
+the next. The stage was added because the top's trial placement failed setup by 341.5 ps on the
+paths to slices 1 and 3 when they had to cross the column in one cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Signals
      - Direction
-     - Hub latency (cycles)
-   * - ``fill_*``, ``cmd_*``, ``cand_credit``
+     - Register
+     - Latency (cycles)
+   * - ``fill_target``, ``fill_addr``, ``fill_data[255:64]``, ``cmd_valid``, ``cmd_op[2:0]``
      - top to slice
+     - pair bank
      - 1
    * - ``bound_*``
      - top to slice
+     - pair bank
      - 1, taken straight from the re-rank's port register
+   * - ``fill_valid``, ``fill_data[63:0]``, ``cmd_op[10:3]``, ``cand_credit``
+     - top to slice
+     - hub
+     - 1
    * - ``cand_valid``, ``cand_data``, ``status_busy``, ``status_pending``
      - slice to top
+     - hub
      - 1
 
-The bound is not registered again in the core controller on its way to the hubs, which keeps the
-loop at 4 cycles. The top keeps its own registered copy of each k-th distance for the stale check of
-candidates.
+The bound is not registered again in the core controller on its way to the pair banks, which
+keeps the loop at 4 cycles. The top keeps its own registered copy of each k-th distance for the
+stale check of candidates.
 
 
 Clocks, resets and modes

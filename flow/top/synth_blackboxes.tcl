@@ -13,10 +13,13 @@ foreach partition $::env(SYNTH_BLACKBOXES) {
     }
 }
 
-# Keep every hub register
+# Keep every hub and pair bank register
 #
-# The four hubs register the same fill and bound nets, and merging equal
-# registers would leave one copy in the top block driving all four slices.
-# Marked keep, each hub holds its own copy next to its slice.
+# The north and south pair banks register the same fill, bound and command
+# nets, and merging equal registers would leave one bank driving all four
+# slices. Marked keep, each bank holds its own copy for its two slices. The
+# reader names each instance's module after it (flurries_top_hub$...,
+# flurries_top_hub_pair$...), so the pattern takes both modules. The count is
+# of register cells, each a whole word.
 setattr -set keep 1 {flurries_top_hub*/t:$*dff*}
-puts "synth_blackboxes: [llength [split [string trim [tee -q -s result.string select -list {flurries_top_hub*/a:keep}]] "\n"]] hub registers kept"
+puts "synth_blackboxes: [llength [split [string trim [tee -q -s result.string select -list {flurries_top_hub*/a:keep}]] "\n"]] hub and pair bank registers kept"

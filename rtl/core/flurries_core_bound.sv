@@ -6,9 +6,9 @@ module flurries_core_bound (
   input  logic         rr_bound_valid,
   input  logic [3:0]   rr_bound_query,
   input  logic [25:0]  rr_bound_score,
-  output logic [3:0]   bound_valid,
-  output logic [15:0]  bound_query,
-  output logic [103:0] bound_score,
+  output logic         bound_valid,
+  output logic [3:0]   bound_query,
+  output logic [25:0]  bound_score,
   output logic         kth_valid,
   output logic [3:0]   kth_query,
   output logic [25:0]  kth_score
@@ -34,11 +34,11 @@ module flurries_core_bound (
     end
   end
 
-  // Pass the re-rank port straight to the slices, because the hub of each slice is the
-  // top register of the bound loop. Another register here would make the loop 5 cycles.
-  assign bound_valid = {4{rr_bound_valid}};
-  assign bound_query = {4{rr_bound_query}};
-  assign bound_score = {4{rr_bound_score}};
+  // Pass the re-rank port straight to the slices, because the pair banks hold the top
+  // register of the bound loop. Another register here would make the loop 5 cycles.
+  assign bound_valid = rr_bound_valid;
+  assign bound_query = rr_bound_query;
+  assign bound_score = rr_bound_score;
 
   // keep the registered copy for the candidate check
   assign kth_valid = valid_q;

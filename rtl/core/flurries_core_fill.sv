@@ -18,14 +18,13 @@ module flurries_core_fill (
   input  logic [255:0]  query_data,
 
   output logic [3:0]    fill_valid,
-  output logic [11:0]   fill_target,
-  output logic [31:0]   fill_addr,
-  output logic [1023:0] fill_data,
+  output logic [2:0]    fill_target,
+  output logic [7:0]    fill_addr,
+  output logic [191:0]  fill_upper,
+  output logic [255:0]  fill_lower,
   output logic [255:0]  beat_data
 );
 
-  logic [2:0]  target;
-  logic [7:0]  address;
   logic [63:0] factor_quarter [1:3];
 
   // flag one write per slice
@@ -48,14 +47,14 @@ module flurries_core_fill (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      target  <= '0;
-      address <= '0;
+      fill_target <= '0;
+      fill_addr   <= '0;
     end else if (read_take) begin
-      target  <= read_target;
-      address <= read_address;
+      fill_target <= read_target;
+      fill_addr   <= read_address;
     end else if (query_load) begin
-      target  <= query_target;
-      address <= query_address;
+      fill_target <= query_target;
+      fill_addr   <= query_address;
     end
   end
 
@@ -72,15 +71,13 @@ module flurries_core_fill (
     end
   end
 
-  // fan out to the slices
+  // split the beat into the shared upper part and a low word per slice
+  assign fill_upper = beat_data[255:64];
+
   always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      fill_target[slice*3 +: 3] = target;
-      fill_addr[slice*8 +: 8]   = address;
-      fill_data[slice*256 +: 256] = beat_data;
-    end
+    fill_lower[63:0] = beat_data[63:0];
     for (int slice = 1; slice < 4; slice++) begin
-      fill_data[slice*256 +: 64] = factor_quarter[slice];
+      fill_lower[slice*64 +: 64] = factor_quarter[slice];
     end
   end
 

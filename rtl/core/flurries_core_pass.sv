@@ -13,8 +13,9 @@ module flurries_core_pass (
   input  logic         pass_start,
   input  logic         pass_parity,
 
-  output logic [3:0]   cmd_valid,
-  output logic [43:0]  cmd_op,
+  output logic         cmd_valid,
+  output logic [2:0]   cmd_op,
+  output logic [31:0]  cmd_limit,
   input  logic [3:0]   status_busy,
 
   output logic [23:0]  number_by_parity,
@@ -55,10 +56,12 @@ module flurries_core_pass (
   // build START with the slot limit of each slice
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      cmd_valid <= '0;
+      cmd_valid <= 1'b0;
       cmd_op    <= '0;
+      cmd_limit <= '0;
     end else begin
-      cmd_valid <= {4{pass_start}};
+      cmd_valid <= pass_start;
+      cmd_op    <= {pass_parity, 2'd1};
       for (int slice = 0; slice < 4; slice++) begin
         logic [12:0] remaining;
         logic [7:0]  limit;
@@ -70,7 +73,7 @@ module flurries_core_pass (
         end else begin
           limit = remaining[7:0];
         end
-        cmd_op[slice*11 +: 11] <= {limit, pass_parity, 2'd1};
+        cmd_limit[slice*8 +: 8] <= limit;
       end
     end
   end
@@ -116,6 +119,6 @@ module flurries_core_pass (
     end
   end
 
-  assign pass_idle = !scanning && !draining && !pass_start && (cmd_valid == '0);
+  assign pass_idle = !scanning && !draining && !pass_start && !cmd_valid;
 
 endmodule

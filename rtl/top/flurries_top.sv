@@ -122,19 +122,37 @@ module flurries_top (
 
   // slices and re-rank
   logic [3:0]       fill_valid;
-  logic [4*3-1:0]   fill_target;
-  logic [4*8-1:0]   fill_addr;
-  logic [4*256-1:0] fill_data;
-  logic [3:0]       bound_valid;
-  logic [4*4-1:0]   bound_query;
-  logic [4*26-1:0]  bound_score;
+  logic [2:0]       fill_target;
+  logic [7:0]       fill_addr;
+  logic [191:0]     fill_upper;
+  logic [4*64-1:0]  fill_lower;
+  logic             bound_valid;
+  logic [3:0]       bound_query;
+  logic [25:0]      bound_score;
   logic [3:0]       cand_valid;
   logic [4*40-1:0]  cand_data;
   logic [3:0]       cand_credit;
-  logic [3:0]       cmd_valid;
-  logic [4*11-1:0]  cmd_op;
+  logic             cmd_valid;
+  logic [2:0]       cmd_op;
+  logic [4*8-1:0]   cmd_limit;
   logic [3:0]       status_busy;
   logic [4*2-1:0]   status_pending;
+  logic [2:0]       north_fill_target;
+  logic [7:0]       north_fill_addr;
+  logic [191:0]     north_fill_upper;
+  logic             north_bound_valid;
+  logic [3:0]       north_bound_query;
+  logic [25:0]      north_bound_score;
+  logic             north_cmd_valid;
+  logic [2:0]       north_cmd_op;
+  logic [2:0]       south_fill_target;
+  logic [7:0]       south_fill_addr;
+  logic [191:0]     south_fill_upper;
+  logic             south_bound_valid;
+  logic [3:0]       south_bound_query;
+  logic [25:0]      south_bound_score;
+  logic             south_cmd_valid;
+  logic [2:0]       south_cmd_op;
   logic [3:0]       slice_fill_valid;
   logic [4*3-1:0]   slice_fill_target;
   logic [4*8-1:0]   slice_fill_addr;
@@ -399,7 +417,8 @@ module flurries_top (
     .fill_valid      (fill_valid),
     .fill_target     (fill_target),
     .fill_addr       (fill_addr),
-    .fill_data       (fill_data),
+    .fill_upper      (fill_upper),
+    .fill_lower      (fill_lower),
     .bound_valid     (bound_valid),
     .bound_query     (bound_query),
     .bound_score     (bound_score),
@@ -408,6 +427,7 @@ module flurries_top (
     .cand_credit     (cand_credit),
     .cmd_valid       (cmd_valid),
     .cmd_op          (cmd_op),
+    .cmd_limit       (cmd_limit),
     .status_busy     (status_busy),
     .status_pending  (status_pending),
     .rr_cand_valid   (rr_cand_valid),
@@ -431,38 +451,87 @@ module flurries_top (
     .rr_status_busy  (rr_status_busy)
   );
 
-  // slice hubs
-  // Every slice gets the same register stage, so the four slices see equal latencies. The
-  // hubs of slices 1 and 3 are placed in the PLL region, because their ports face south.
+  // slice pair banks and hubs
+  // A signal that every slice takes the same is registered once for each slice pair, north for
+  // slices 0 and 2 and south for slices 1 and 3. Per-slice signals keep a hub for each slice.
+  // Both stages are one register deep, so all slices see every field with equal latency.
+  flurries_top_hub_pair u_hub_north (
+    .clk_core          (clk_core),
+    .rst_n             (rst_n),
+    .core_fill_target  (fill_target),
+    .core_fill_addr    (fill_addr),
+    .core_fill_upper   (fill_upper),
+    .core_bound_valid  (bound_valid),
+    .core_bound_query  (bound_query),
+    .core_bound_score  (bound_score),
+    .core_cmd_valid    (cmd_valid),
+    .core_cmd_op       (cmd_op),
+    .slice_fill_target (north_fill_target),
+    .slice_fill_addr   (north_fill_addr),
+    .slice_fill_upper  (north_fill_upper),
+    .slice_bound_valid (north_bound_valid),
+    .slice_bound_query (north_bound_query),
+    .slice_bound_score (north_bound_score),
+    .slice_cmd_valid   (north_cmd_valid),
+    .slice_cmd_op      (north_cmd_op)
+  );
+
+  flurries_top_hub_pair u_hub_south (
+    .clk_core          (clk_core),
+    .rst_n             (rst_n),
+    .core_fill_target  (fill_target),
+    .core_fill_addr    (fill_addr),
+    .core_fill_upper   (fill_upper),
+    .core_bound_valid  (bound_valid),
+    .core_bound_query  (bound_query),
+    .core_bound_score  (bound_score),
+    .core_cmd_valid    (cmd_valid),
+    .core_cmd_op       (cmd_op),
+    .slice_fill_target (south_fill_target),
+    .slice_fill_addr   (south_fill_addr),
+    .slice_fill_upper  (south_fill_upper),
+    .slice_bound_valid (south_bound_valid),
+    .slice_bound_query (south_bound_query),
+    .slice_bound_score (south_bound_score),
+    .slice_cmd_valid   (south_cmd_valid),
+    .slice_cmd_op      (south_cmd_op)
+  );
+
+  // fan each pair bank out to slices 3, 2, 1 and 0
+  assign slice_fill_target = {south_fill_target, north_fill_target, south_fill_target, north_fill_target};
+  assign slice_fill_addr   = {south_fill_addr, north_fill_addr, south_fill_addr, north_fill_addr};
+  assign slice_bound_valid = {south_bound_valid, north_bound_valid, south_bound_valid, north_bound_valid};
+  assign slice_bound_query = {south_bound_query, north_bound_query, south_bound_query, north_bound_query};
+  assign slice_bound_score = {south_bound_score, north_bound_score, south_bound_score, north_bound_score};
+  assign slice_cmd_valid   = {south_cmd_valid, north_cmd_valid, south_cmd_valid, north_cmd_valid};
+
+  // join the shared upper fill word and the command opcode to each hub's fields
+  assign slice_fill_data[0*256+64 +: 192] = north_fill_upper;
+  assign slice_fill_data[1*256+64 +: 192] = south_fill_upper;
+  assign slice_fill_data[2*256+64 +: 192] = north_fill_upper;
+  assign slice_fill_data[3*256+64 +: 192] = south_fill_upper;
+  assign slice_cmd_op[0*11 +: 3] = north_cmd_op;
+  assign slice_cmd_op[1*11 +: 3] = south_cmd_op;
+  assign slice_cmd_op[2*11 +: 3] = north_cmd_op;
+  assign slice_cmd_op[3*11 +: 3] = south_cmd_op;
+
   flurries_top_hub u_hub0 (
     .clk_core             (clk_core),
     .rst_n                (rst_n),
     .core_fill_valid      (fill_valid[0]),
-    .core_fill_target     (fill_target[0*3+:3]),
-    .core_fill_addr       (fill_addr[0*8+:8]),
-    .core_fill_data       (fill_data[0*256+:256]),
-    .core_bound_valid     (bound_valid[0]),
-    .core_bound_query     (bound_query[0*4+:4]),
-    .core_bound_score     (bound_score[0*26+:26]),
+    .core_fill_lower      (fill_lower[0*64+:64]),
     .core_cand_valid      (cand_valid[0]),
     .core_cand_data       (cand_data[0*40+:40]),
     .core_cand_credit     (cand_credit[0]),
-    .core_cmd_valid       (cmd_valid[0]),
-    .core_cmd_op          (cmd_op[0*11+:11]),
+    .core_cmd_limit       (cmd_limit[0*8+:8]),
     .core_status_busy     (status_busy[0]),
     .core_status_pending  (status_pending[0*2+:2]),
     .slice_fill_valid     (slice_fill_valid[0]),
-    .slice_fill_target    (slice_fill_target[0*3+:3]),
-    .slice_fill_addr      (slice_fill_addr[0*8+:8]),
-    .slice_fill_data      (slice_fill_data[0*256+:256]),
-    .slice_bound_valid    (slice_bound_valid[0]),
-    .slice_bound_query    (slice_bound_query[0*4+:4]),
-    .slice_bound_score    (slice_bound_score[0*26+:26]),
+    .slice_fill_lower     (slice_fill_data[0*256+:64]),
     .slice_cand_valid     (slice_cand_valid[0]),
     .slice_cand_data      (slice_cand_data[0*40+:40]),
     .slice_cand_credit    (slice_cand_credit[0]),
-    .slice_cmd_valid      (slice_cmd_valid[0]),
-    .slice_cmd_op         (slice_cmd_op[0*11+:11]),
+    .slice_cmd_limit      (slice_cmd_op[0*11+3+:8]),
     .slice_status_busy    (slice_status_busy[0]),
     .slice_status_pending (slice_status_pending[0*2+:2])
   );
@@ -471,31 +540,19 @@ module flurries_top (
     .clk_core             (clk_core),
     .rst_n                (rst_n),
     .core_fill_valid      (fill_valid[1]),
-    .core_fill_target     (fill_target[1*3+:3]),
-    .core_fill_addr       (fill_addr[1*8+:8]),
-    .core_fill_data       (fill_data[1*256+:256]),
-    .core_bound_valid     (bound_valid[1]),
-    .core_bound_query     (bound_query[1*4+:4]),
-    .core_bound_score     (bound_score[1*26+:26]),
+    .core_fill_lower      (fill_lower[1*64+:64]),
     .core_cand_valid      (cand_valid[1]),
     .core_cand_data       (cand_data[1*40+:40]),
     .core_cand_credit     (cand_credit[1]),
-    .core_cmd_valid       (cmd_valid[1]),
-    .core_cmd_op          (cmd_op[1*11+:11]),
+    .core_cmd_limit       (cmd_limit[1*8+:8]),
     .core_status_busy     (status_busy[1]),
     .core_status_pending  (status_pending[1*2+:2]),
     .slice_fill_valid     (slice_fill_valid[1]),
-    .slice_fill_target    (slice_fill_target[1*3+:3]),
-    .slice_fill_addr      (slice_fill_addr[1*8+:8]),
-    .slice_fill_data      (slice_fill_data[1*256+:256]),
-    .slice_bound_valid    (slice_bound_valid[1]),
-    .slice_bound_query    (slice_bound_query[1*4+:4]),
-    .slice_bound_score    (slice_bound_score[1*26+:26]),
+    .slice_fill_lower     (slice_fill_data[1*256+:64]),
     .slice_cand_valid     (slice_cand_valid[1]),
     .slice_cand_data      (slice_cand_data[1*40+:40]),
     .slice_cand_credit    (slice_cand_credit[1]),
-    .slice_cmd_valid      (slice_cmd_valid[1]),
-    .slice_cmd_op         (slice_cmd_op[1*11+:11]),
+    .slice_cmd_limit      (slice_cmd_op[1*11+3+:8]),
     .slice_status_busy    (slice_status_busy[1]),
     .slice_status_pending (slice_status_pending[1*2+:2])
   );
@@ -504,31 +561,19 @@ module flurries_top (
     .clk_core             (clk_core),
     .rst_n                (rst_n),
     .core_fill_valid      (fill_valid[2]),
-    .core_fill_target     (fill_target[2*3+:3]),
-    .core_fill_addr       (fill_addr[2*8+:8]),
-    .core_fill_data       (fill_data[2*256+:256]),
-    .core_bound_valid     (bound_valid[2]),
-    .core_bound_query     (bound_query[2*4+:4]),
-    .core_bound_score     (bound_score[2*26+:26]),
+    .core_fill_lower      (fill_lower[2*64+:64]),
     .core_cand_valid      (cand_valid[2]),
     .core_cand_data       (cand_data[2*40+:40]),
     .core_cand_credit     (cand_credit[2]),
-    .core_cmd_valid       (cmd_valid[2]),
-    .core_cmd_op          (cmd_op[2*11+:11]),
+    .core_cmd_limit       (cmd_limit[2*8+:8]),
     .core_status_busy     (status_busy[2]),
     .core_status_pending  (status_pending[2*2+:2]),
     .slice_fill_valid     (slice_fill_valid[2]),
-    .slice_fill_target    (slice_fill_target[2*3+:3]),
-    .slice_fill_addr      (slice_fill_addr[2*8+:8]),
-    .slice_fill_data      (slice_fill_data[2*256+:256]),
-    .slice_bound_valid    (slice_bound_valid[2]),
-    .slice_bound_query    (slice_bound_query[2*4+:4]),
-    .slice_bound_score    (slice_bound_score[2*26+:26]),
+    .slice_fill_lower     (slice_fill_data[2*256+:64]),
     .slice_cand_valid     (slice_cand_valid[2]),
     .slice_cand_data      (slice_cand_data[2*40+:40]),
     .slice_cand_credit    (slice_cand_credit[2]),
-    .slice_cmd_valid      (slice_cmd_valid[2]),
-    .slice_cmd_op         (slice_cmd_op[2*11+:11]),
+    .slice_cmd_limit      (slice_cmd_op[2*11+3+:8]),
     .slice_status_busy    (slice_status_busy[2]),
     .slice_status_pending (slice_status_pending[2*2+:2])
   );
@@ -537,31 +582,19 @@ module flurries_top (
     .clk_core             (clk_core),
     .rst_n                (rst_n),
     .core_fill_valid      (fill_valid[3]),
-    .core_fill_target     (fill_target[3*3+:3]),
-    .core_fill_addr       (fill_addr[3*8+:8]),
-    .core_fill_data       (fill_data[3*256+:256]),
-    .core_bound_valid     (bound_valid[3]),
-    .core_bound_query     (bound_query[3*4+:4]),
-    .core_bound_score     (bound_score[3*26+:26]),
+    .core_fill_lower      (fill_lower[3*64+:64]),
     .core_cand_valid      (cand_valid[3]),
     .core_cand_data       (cand_data[3*40+:40]),
     .core_cand_credit     (cand_credit[3]),
-    .core_cmd_valid       (cmd_valid[3]),
-    .core_cmd_op          (cmd_op[3*11+:11]),
+    .core_cmd_limit       (cmd_limit[3*8+:8]),
     .core_status_busy     (status_busy[3]),
     .core_status_pending  (status_pending[3*2+:2]),
     .slice_fill_valid     (slice_fill_valid[3]),
-    .slice_fill_target    (slice_fill_target[3*3+:3]),
-    .slice_fill_addr      (slice_fill_addr[3*8+:8]),
-    .slice_fill_data      (slice_fill_data[3*256+:256]),
-    .slice_bound_valid    (slice_bound_valid[3]),
-    .slice_bound_query    (slice_bound_query[3*4+:4]),
-    .slice_bound_score    (slice_bound_score[3*26+:26]),
+    .slice_fill_lower     (slice_fill_data[3*256+:64]),
     .slice_cand_valid     (slice_cand_valid[3]),
     .slice_cand_data      (slice_cand_data[3*40+:40]),
     .slice_cand_credit    (slice_cand_credit[3]),
-    .slice_cmd_valid      (slice_cmd_valid[3]),
-    .slice_cmd_op         (slice_cmd_op[3*11+:11]),
+    .slice_cmd_limit      (slice_cmd_op[3*11+3+:8]),
     .slice_status_busy    (slice_status_busy[3]),
     .slice_status_pending (slice_status_pending[3*2+:2])
   );

@@ -24,7 +24,7 @@ results = $(BUILD)/$(1)/results/asap7/flurries_$(1)/base
 .PHONY: ci all synth-slice synth-rerank synth-top place-slice place-rerank \
 	cts-slice cts-rerank route-slice route-rerank finish-slice finish-rerank \
 	views-slice views-rerank layout-slice layout-rerank \
-	check-floorplan check-constraints ci-flow clean-flow signoff
+	check-floorplan check-constraints ci-flow clean-flow signoff port-checks
 
 all: layout-slice layout-rerank top-layout
 
@@ -107,6 +107,10 @@ signoff: layout-slice layout-rerank
 	$(MAKE) check-insertion check-flat LEVEL=top || status=1; \
 	$(MAKE) xsim-reset || status=1; \
 	exit $$status
+
+# Bench runs with the parity wait and bound loop checks at the partition ports
+port-checks:
+	bash tb/port_checks.sh build/port_checks
 
 # Checks of every landing (README's test command)
 ci:

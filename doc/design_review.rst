@@ -152,10 +152,10 @@ marked planned has not been run yet.
      - serious
      - A segment of parity p waits until no candidate of parity p remains in the slices or in the
        top. A slice's ``status_pending`` also covers codes still in its pipeline.
-     - ``+test=flood``, four segments whose passes forward 384, 256, 32 and 32 candidates in the
-       model, with exact lists. The second pass's candidates take about 8 us of vector fetches, so
-       some are expected to be queued when the fourth segment (the same parity) arrives, but the
-       bench does not observe the guard's wait itself: a directed check of it is still open
+     - the parity monitor at the slice and re-rank ports (``tb/port_checks.sh``, every bench
+       run). ``+test=stalls`` must see segment 2b2 wait for the candidates of 4b0, which it does
+       for 4,605 cycles with all four slices pending, and ``+test=flood`` sees a wait of 288
+       cycles. On a copy of the RTL whose wait ignores the parity, both runs fail the monitor.
    * - C4
      - The re-rank could not be told of a read error on a vector fetch.
      - serious

@@ -8,7 +8,9 @@ memory model that computes every segment on the fly, and parses the result packe
 ``m_axis``. Each batch is checked against the expected lists that the reference model writes
 into ``tests/cases``. Protocol checkers on all three interfaces are active in every run, and the
 macro models flag any clock pulse shorter than 0.40 ns. A run passes when it ends with
-``BENCH PASS``.
+``BENCH PASS``. Two further monitors read the ports of the partitions ``u_slice0`` to
+``u_slice3`` and ``u_rerank``. They run in a second bench top around this one (see Checks at the
+partition ports).
 
 Reference model
 ===============
@@ -197,8 +199,9 @@ step for a code above it.
 Runs
 ====
 
-The runs are named by their ``+test`` plusarg, as in ``design.json``. Every run below ended with
-``BENCH PASS`` on the RTL before the slice hubs were added. The runs with the hubs are pending.
+The runs are named by their ``+test`` plusarg, as in ``design.json``. Every run below ends with
+``BENCH PASS`` on the RTL with the slice hubs and the pair banks, in the bench check of
+``signoff run signoff/flurries_top.toml --only lock,design,bench``.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +234,9 @@ The runs are named by their ``+test`` plusarg, as in ``design.json``. Every run 
      - The ties batch with random input gaps, ``m_axis_tready`` low in most cycles, a read
        latency of 24 cycles, read data gaps and ``arready`` stalls, then the flood batch on the
        loaded queries with a read latency of 60 cycles. Exact lists, with the forwarding count
-       of the last pass checked as a range.
-     - O2
+       of the last pass checked as a range. With the port checks, segment 2b2 must be seen to
+       wait for the candidates of 4b0, or the run fails.
+     - O2, C3
    * - errors
      - error
      - A read error on a reload, and on two vector fetches, the second on the last beat.
@@ -270,6 +274,111 @@ queries again and runs the short batch, whose lists must be exact. A batch cut b
 CONFIG packet is lost, so its result packet is either absent or ends with the abort beat. Before a
 reset the core, reset and reconfig runs load every query slot with the next query's vector, so a
 QUERY packet lost across the reset leaves a wrong vector behind and the lists fail.
+
+Checks at the partition ports
+=============================
+
+Two monitors sample the ports of the partitions in the middle of every core cycle. The bench top
+``flurries_tb_ports`` (``tb/flurries_tb_ports.sv``) holds ``flurries_tb`` and both monitors, and
+``tb/port_checks.sh`` builds it with Verilator from the lists in ``design.json`` and the models in
+``models/`` and runs every ``+test`` run of the bench. A run passes when the bench prints
+``BENCH PASS``, the monitors print ``PORT CHECKS PASS`` and no line says ``BENCH FAIL``. Each
+monitor prints its counts at the end of the run. You run them with::
+
+    tb/port_checks.sh build/port_checks
+
+The monitors are kept out of the bench that the sign-off runs, because they name signals inside
+``flurries_top``. The sign-off's design check fails every such reference (item ``bench/inside``),
+and its mutants check builds the bench on a flattened netlist in which ``dut.u_slice0`` does not
+exist, so it cannot build a bench that contains them.
+
+The bound loop monitor (``tb/flurries_tb_bound_check.sv``) follows from the bound loop of the
+specification. Its four stages are the re-rank's output port register, the top's register for
+the slice, the slice's input port register and the bound table. The re-rank's bound port is the
+output of the first and a slice's bound port the output of the second, so an update on the
+re-rank's port must be on the bound port of every slice exactly one cycle later, with the same
+query and score on all four. Any other update at a slice port fails, and so does a run in which
+no update was checked. Cycles in or next to a reset of a partition are left out.
+
+The parity monitor (``tb/flurries_tb_parity_check.sv``) checks the wait of a SEGMENT for its
+parity. It names the passes of a batch by the START commands at the slice ports, and it follows
+every candidate word from its slice's link to the re-rank's candidate port. It fails when
+
+* the reload of a segment (its first code or factor write at a slice port) begins, or its START
+  reaches the slices, while a slice still reports ``status_pending`` for that parity,
+* the re-rank takes a candidate of a pass after the reload of the next segment of the same
+  parity has begun,
+* a candidate reaches the re-rank named by another segment than the one of its pass, or matches
+  no word that a slice sent,
+* a START reaches the slices in different cycles, with the wrong parity, without a reload, or
+  before every slice has ended the scan of the previous pass.
+
+The wait is counted as exercised when a segment's packet has arrived, the previous pass has
+ended its scan in every slice, and work of the earlier pass of its parity is still seen after
+that, either as ``status_pending`` or as a candidate that the re-rank takes later. The stalls run
+fails when its flood batch does not exercise it. The counts below come from
+``tb/port_checks.sh``, in core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Run
+     - Bound updates checked
+     - Waits exercised
+     - The wait
+   * - workload
+     - 239
+     - 0
+     -
+   * - ties
+     - 451
+     - 0
+     -
+   * - flood
+     - 627
+     - 1
+     - 4b0 is last seen 288 cycles after the scan of 2b1 ends, as 9 candidates in the top that
+       the re-rank takes in that time. The reload of 2b2 begins 425 cycles after that end.
+   * - stalls
+     - 680
+     - 1
+     - 4b0 is last seen 4,605 cycles after the scan of 2b1 ends. All four slices are pending at
+       that end, and the re-rank takes 69 more of its candidates. The reload of 2b2 begins 4,876
+       cycles after that end.
+   * - errors
+     - 206
+     - 0
+     -
+   * - core_reset
+     - 144
+     - 0
+     -
+   * - fabric_reset
+     - 64
+     - 0
+     -
+   * - reset_phases
+     - 208
+     - 0
+     -
+   * - reconfig
+     - 64
+     - 0
+     -
+   * - powerup
+     - 32
+     - 0
+     -
+
+Both monitors were run with ``tb/port_checks.sh`` on broken copies of the RTL. With the SEGMENT
+wait blind to the parity (the core's segment clear held at 1 once the pass is idle), the stalls
+run fails because the reload and the START of 2b2 come while all four slices still hold work of
+4b0, and 23 candidates of 4b0 then reach the re-rank named 2b2. The flood run fails because six
+candidates of 4b0 reach the re-rank named 2b2 after its reload has begun. Both runs also fail
+their lists there (74 and 12 entries), so the bench alone shows that the wait was missed, but not
+where. With one more register on the bound of slices 1 and 3, every run fails the bound loop
+monitor at the first bound update after reset, while the bench alone passes all ten runs.
 
 Figures
 =======
@@ -320,6 +429,11 @@ These scripts cover what the bench and the sign-off command do not. Each fails w
        simulation on a copy whose start gate takes ``scan_en`` as its test enable. Both must fail
        on their own verdict.
      - pass (both fail)
+   * - port checks
+     - ``tb/port_checks.sh``
+     - The ten bench runs with the bound loop and parity monitors at the partition ports (see
+       Checks at the partition ports).
+     - pass, and fails on a copy without the parity wait and on one with a late bound
    * - partition floorplan
      - ``make check-floorplan LEVEL=slice`` (or ``rerank``)
      - Settings, macro orientation, spacing and keep-outs, utilization, pin sides, supplies and
@@ -347,6 +461,12 @@ bound, 4,096 without filtering). The count of completed candidates in the stats 
 therefore exact only for the short case (192). The committed test data is generated for
 ``LANES`` = 1, and the bench runs only at that lane count. The figures above are unchanged with the slice hubs, which
 add one cycle each way between the core controller and every slice (all ten runs pass with them).
+
+The port monitors run outside the sign-off, so they count neither for its bench nor for its
+mutants, and they are not run on the netlists. The parity monitor sees a candidate in the top only
+when the re-rank takes it, so a candidate dropped there as stale does not count towards a wait,
+and a candidate that has been taken but whose vector fetch has not yet been issued is not
+watched.
 
 Mutants
 =======

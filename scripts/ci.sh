@@ -36,6 +36,7 @@ step() {
 step model python3 model/test_model.py
 step xsim-reset make --no-print-directory xsim-reset
 step xsim-capture make --no-print-directory xsim-capture
+step port-checks make --no-print-directory port-checks
 
 # check the bench, coverage of the draw and mutants of every level side by side
 echo "== function checks of the three levels, side by side"

@@ -277,3 +277,104 @@ place (63.8 ps, 61.6 ps after the swap), so it is listed in ``signoff/pending``.
 ``pictures/slice_routed.png`` and ``pictures/rerank_routed.png`` show these layouts. The figures
 in ``signoff.csv`` were written by these runs with ``--record``.
 
+
+Slice clock trunk
+-----------------
+
+The slice's tree came from ``clock_tree_synthesis`` alone. It centred a six-level H-tree on the
+sinks and fed it from a root buffer 108 um from the clock pin, which the port's driver reached over
+bare wire (36 ps and 78 ps of slew at the root). Every register sat behind five or six buffers, the
+registers next to the pin included, and the slice's own share of the insertion delay,
+250 ps from its pin, was missed at the slow corner::
+
+    check_insertion: maximum 315.5 ps at u_candidates.entry[3][25]$_DFFE_PP_/CLK
+    check_insertion: FAIL, maximum 315.5 ps against 250.0 ps, 0 sinks without a clock
+
+The one clock pin over the slew limit, ``chunk_sum[11]``, was a lone register in spine A that the
+tree builder left without a leaf buffer. A branch buffer 34 um away drove it directly.
+
+The slice now builds its own trunk (``flow/slice/clock_trunk.tcl``, named by ``CLOCK_TRUNK_TCL`` in
+``flow/slice/config.mk`` and sourced by ``flow/common/cts.tcl``). The script reads the register
+clock pins from the placed database and groups them into 32 taps, and the taps into six branches,
+around weighted centres. A root buffer stands at the clock pin. Each branch is reached along the
+band, then down its spine, and one that lies more than a span (85 um) from the root stops a span
+short of its taps. Every branch gets the same number of repeaters (one), so the stage count is
+equal everywhere and only the 240 um to the foot of spine A shows in the skew. Each tap sits at the
+centre of its registers. The trunk buffers are super-low threshold x24 buffers, 45 in all. Below the
+taps ``clock_tree_synthesis -clk_nets`` builds the leaves, in clusters of at most 20 sinks within
+25 um. Its own root buffer under each tap is taken out again, so that a path from the pin runs
+through the root, a repeater, a branch, a tap and a leaf buffer. The SRAMs are hung on the register
+tree as before. Other levels set no ``CLOCK_TRUNK_TCL`` and keep the stock tree.
+
+The tree was judged on the placement estimate of the clock tree stage before it was routed
+(SS for the latency, TT for the slew, M5 wire for the clock nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage (estimate)
+     - stock tree
+     - own trunk
+   * - insertion from the pin, SS, min / mean / max
+     - 280.8 / 314.4 / 345.3 ps
+     - 177.3 / 188.9 / 223.1 ps
+   * - worst clock pin slew, TT
+     - 69.7 ps
+     - 34.7 ps
+   * - farthest sink from its driver
+     - 36.1 um
+     - 19.1 um
+
+The slice was then routed from the tree through the views, at four threads, and signed off with a
+copy of its configuration that reads these results. Timing figures are from the sign-off run;
+insertion is from ``scripts/check_insertion.tcl`` on the routed netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stock tree
+     - own trunk
+   * - insertion from the pin, SS, min / mean / max
+     - 238.0 / 283.9 / 315.5 ps
+     - 174.6 / 186.0 / 225.7 ps
+   * - insertion from the pin, FF, min / mean / max
+     - 149.9 / 170.7 / 195.6 ps
+     - 118.1 / 130.7 / 168.3 ps
+   * - worst clock pin slew, TT (limit 60 ps)
+     - 61.6 ps, after the ECO swap
+     - 24.2 ps, no swap
+   * - clock skew / port-register skew (sign-off)
+     - 70.6 / 28.2 ps
+     - 46.9 / 30.1 ps
+   * - hold buffers, tree stage / global route
+     - 792 / 41
+     - 692 / 57
+   * - setup / hold slack (SS / FF)
+     - +10.1 / +10.2 ps
+     - +65.8 / +13.8 ps
+   * - clock buffers (dummy loads)
+     - 672 (499)
+     - 548 (457)
+   * - clock power / total power on the workload
+     - 6.59 / 59.9 mW
+     - 7.27 / 60.6 mW (estimate)
+   * - detailed-route violations, first pass to end
+     - 9,073 to 0 in 8 passes
+     - 9,141 to 0 in 6 passes
+   * - SLVT share (``make check-vt``)
+     - 5.1%
+     - 5.8%
+   * - sign-off
+     - OPEN, clocks pending
+     - every check passed but the two rows that the stock tree left behind
+   * - run, commit
+     - see above
+     - slice flow of the commit that adds ``flow/slice/clock_trunk.tcl``, RTL of ``0a57210``
+
+In the sign-off run of the new layout the clock pin slew passed, and two items failed that only
+record the change. The pending row for the slice's clock slew has nothing left under it, and the
+recorded setup slack (10.1 ps) no longer matches the new one (65.8 ps). Both follow from the fix.
+The port-register skew rose by 1.9 ps and stays within its 46.9 ps limit. The clock power rose by
+0.7 mW, from the x24 trunk buffers and the dummy loads that the tree builder still adds inside each
+tap. Flat timing with the top was not run on this layout.

@@ -38,8 +38,13 @@ puts "cts: [llength $macro_pins] SRAM clock pins held off the tree"
 # SDC's ps. Written as 0.060, the cap did nothing, and one slice leaf with
 # a sink 34 um from its buffer reached 64.7 ps at the typical corner.
 set_max_transition -clock_path 60 [all_clocks]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+    # Place the level's own trunk and build the tree below its taps
+    source $::env(CLOCK_TRUNK_TCL)
+} else {
+    clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
 
 # Hang each SRAM on the register tree
 #

@@ -59,6 +59,23 @@ export PLACE_DENSITY = 0.62
 
 # Clock tree and repair
 #
+# The clock pin is at the north end of the east edge, and the farthest
+# registers are at the foot of spine A, about 240 um away. The stock tree
+# ran every sink through a six-level H-tree centred on the sinks and reached
+# 315 ps, so the slice has its own trunk (clock_trunk.tcl): a root at the
+# pin, six branches with one repeater each and 32 taps at the centres of
+# their registers, all super-low threshold x24 buffers. The tree builder
+# builds below the taps in clusters of at most 20 sinks within 25 um, so no
+# register is far from its leaf buffer.
+export CLOCK_TRUNK_TCL = flow/slice/clock_trunk.tcl
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_TAPS = 32
+export CLOCK_TRUNK_BRANCHES = 6
+export CLOCK_TRUNK_SPAN = 85
+export CLOCK_TRUNK_LEAF_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
+
 # Hold is repaired 15 ps past zero at the fast corner, for the spread
 # between the flow's estimate and the extracted layout.
 export HOLD_MARGIN = 15

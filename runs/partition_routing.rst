@@ -372,8 +372,12 @@ insertion is from ``scripts/check_insertion.tcl`` on the routed netlist and SPEF
      - see above
      - slice flow of the commit that adds ``flow/slice/clock_trunk.tcl``, RTL of ``0a57210``
 
-In the sign-off run of the new layout the clock pin slew passed, and two items failed that only
-record the change. The pending row for the slice's clock slew has nothing left under it, and the
+The slice's own sign-off run on this layout (``signoff run signoff/flurries_slice.toml -j 4
+--record``, with the pending row removed) ends SIGNOFF PASS with 27 checks passed, setup +65.8 ps
+and hold +13.8 ps. Its figures replace the slice's in ``signoff.csv``.
+
+In the first sign-off run of the new layout, on a copy of the configuration, the clock pin slew
+passed, and two items failed that only record the change. The pending row for the slice's clock slew has nothing left under it, and the
 recorded setup slack (10.1 ps) no longer matches the new one (65.8 ps). Both follow from the fix.
 The port-register skew rose by 1.9 ps and stays within its 46.9 ps limit. The clock power rose by
 0.7 mW, from the x24 trunk buffers and the dummy loads that the tree builder still adds inside each

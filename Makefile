@@ -24,7 +24,7 @@ results = $(BUILD)/$(1)/results/asap7/flurries_$(1)/base
 .PHONY: ci all synth-slice synth-rerank synth-top place-slice place-rerank \
 	cts-slice cts-rerank route-slice route-rerank finish-slice finish-rerank \
 	views-slice views-rerank layout-slice layout-rerank \
-	check-floorplan check-constraints ci-flow clean-flow signoff port-checks
+	check-floorplan check-constraints ci-flow clean-flow signoff port-checks picture
 
 all: layout-slice layout-rerank top-layout
 
@@ -111,6 +111,11 @@ signoff: layout-slice layout-rerank
 # Bench runs with the parity wait and bound loop checks at the partition ports
 port-checks:
 	bash tb/port_checks.sh build/port_checks
+
+# Layout picture of a level's database for runs/pictures (DB and PNG name them)
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(DB) PICTURE_PNG=$(PNG) \
+	openroad -exit -no_init -no_splash -threads 1 scripts/picture.tcl
 
 # Checks of every landing (README's test command)
 ci:

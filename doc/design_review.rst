@@ -132,6 +132,16 @@ marked planned has not been run yet.
        PLL region. The bound loop stays at 4 cycles, because the hub replaces the top's bound
        register on the way to the slices.
      - the top's placed timing (planned), and the ten bench runs with the hubs in place
+   * - B6
+     - The four hubs held four copies of every signal that all slices take (1,416 flops in all), and
+       476 split buffers fed the two south copies. With the buffers and hubs in rows above the
+       re-rank, T8's placement packed that band to 98% of a 10 um bin and its route did not settle.
+     - serious
+     - One pair bank registers the shared signals for slices 0 and 2 and one for slices 1 and 3.
+       The hubs keep only per-slice signals (942 flops in all). Each slice still sees every field
+       one register after the core, so the bound loop stays at 4 cycles.
+     - ``make port-checks`` (every bound update reaches all four slices in the same cycle), the
+       bench, coverage and mutants at the top, and T9's placement (``runs/top_floorplan.rst``)
    * - C1
      - The start gate's test enable followed ``scan_en``, so in capture the gate depended on a
        synchronizer that ``power_down`` or a loss of lock clears.

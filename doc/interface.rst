@@ -680,6 +680,7 @@ query. The re-rank runs the same sequence after every reset, so ``status_busy`` 
 each accepted candidate, at most one a cycle, in acceptance order and possibly with idle cycles
 between them. The re-rank never refuses a beat, and it sustains one candidate every 32 cycles.
 When the k-th distance of a query changes, the re-rank sends it on the bound port, and the top
-forwards it to every slice through the slice's hub register. Every other slice port also passes
-through that register, so the slice sees the top's fill, command and credit one cycle later, and
-the top sees the slice's candidates and status one cycle later.
+forwards it to every slice through one register in the top. Every other slice port also passes
+through one register, a pair bank for the signals that all slices take and the slice's own hub
+for the rest, so the slice sees the top's fill, command and credit one cycle later, and the top
+sees the slice's candidates and status one cycle later.

@@ -51,24 +51,40 @@ Levels
 
    * - Level
      - Instances
+     - Planned cells
      - Synthesized cells
+     - Synthesized area (um\ :sup:`2`)
+     - Routed cells, area (um\ :sup:`2`)
      - Contents
    * - ``flurries_top``
      - 1
+     - 9,000
      - 25,399 (own logic)
+     - 3,409
+     - 35,414, 5,342 (T8, before the pair banks)
      - crossings, packet decode, reload and read manager, candidate arbiter, bound stage, slice
        pair banks (``u_hub_north``, ``u_hub_south``) and hubs (``u_hub0`` to ``u_hub3``), PLL
    * - ``flurries_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
+     - 21,000
      - 28,400
+     - 3,714
+     - 33,875, 4,502
      - one lane of code memory and popcount, estimator, filter, candidate FIFO
    * - ``flurries_rerank``
      - 1 (``u_rerank``)
+     - 23,000
      - 18,783
+     - 2,478
+     - 25,020, 3,259
      - INT8 query memory, exact distance, top-16 lists
 
-The cell counts are standard cells after synthesis, with buffers and ties included and SRAMs and
-the PLL left out. The top was synthesized with the partitions as black boxes.
+The planned counts were estimates made before any RTL. The synthesized counts are standard cells
+after synthesis, with buffers and ties included and SRAMs and the PLL left out; the top was
+synthesized with the partitions as black boxes. The routed counts add scan, the clock tree, repair
+and hold buffers and taps, with fill left out, and come from the routed databases of the
+partitions (RTL of ``0a57210``) and of the top's T8. The top's own logic is 2.8 times its plan:
+the candidate arbiter alone takes about 8,100 cells (``runs/top_area.rst``).
 
 The slice has one parameter, ``LANES``, which takes its value from ``flurries_pkg``. Each lane
 holds 64 codes, so a segment holds 256 x ``LANES`` codes and a pass takes 4,096 cycles for any
@@ -427,37 +443,42 @@ every clock start.
 Floorplan
 =========
 
-The die is 452.736 x 301.86 um (1.4998:1) with the long edge north. The four slices sit in the
-corners, and a centre column holds the top block at the north, the re-rank partition in the middle
-and the PLL region at the south. The partitions abut the centre column with no channel.
+The die is 457.92 x 305.37 um (1.4996:1, 139,834 um\ :sup:`2`) with the long edge north. The four
+slices sit in the corners, and a centre column holds the top block at the north, the re-rank
+partition in the middle and the PLL region at the south. The column is 110.592 um wide: the
+re-rank stands in its middle with a channel of 2.592 um on each side, and the top block and the
+PLL region take its full width. The die is 3.51 um taller than two slices, and the rows in that
+gap between the north and south slices are cut back to the column.
 
 ::
 
                   north edge: s_axis | m_axis | m_axi, over the top block
-  +------------------------+----------------------+------------------------+
-  | slice 0 (R0)     ports |  top block, 78.03 um | ports     slice 2 (MY) |
-  |                        |  hubs 0 and 2        |                        |
-  |                        +----------------------+                        |
-  |                        |  re-rank partition   |                        |
-  +------------------------+  171.45 um,          +------------------------+
-  | slice 1 (MX)           |  data ports north,   |         slice 3 (R180) |
-  |                        |  clock pin south     |                        |
-  |                        +----------------------+                        |
-  |                  ports |  PLL region, 52.38 um| ports                  |
-  |                        |  ring, clock root,   |                        |
-  |                        |  hubs 1 and 3        |                        |
-  +------------------------+----------------------+------------------------+
-     173.664 x 150.93 um      105.408 um wide         173.664 x 150.93 um
+  +------------------------+------------------------+------------------------+
+  | slice 0 (R0)     ports |  top block, 81.54 um   | ports     slice 2 (MY) |
+  |                        |  hubs 0 and 2, pair    |                        |
+  |                        |  banks, split buffers  |                        |
+  |                        +--+------------------+--+                        |
+  |                        |  |  re-rank         |  |                        |
+  +------------------------+  |  171.45 um,      |  +------------------------+
+  | slice 1 (MX)           |ch|  data ports north,|ch|         slice 3 (R180) |
+  |                        |  |  clock pin south |  |                        |
+  |                        +--+------------------+--+                        |
+  |                  ports |  PLL region, 52.38 um  | ports                  |
+  |                        |  ring, clock root,     |                        |
+  |                        |  hubs 1 and 3          |                        |
+  +------------------------+------------------------+------------------------+
+     173.664 x 150.93 um       110.592 um wide          173.664 x 150.93 um
                   south edge: clk_ref beside the PLL, mid-south
+                  ch: channels of 2.592 um beside the re-rank
 
 Footprints
 ----------
 
 Utilization is the cell, tap and macro area over the placeable area. The targets are 52% in each
 partition and 54% at the top, where the top's own cells, its SRAMs and the PLL are counted over the
-die less the partition footprints and the PLL keep-out ring. Each partition's footprint is derived
-from its synthesized cell area, with the scan flops and 8% for the clock tree and hold repair
-added.
+die less the partition footprints, the PLL keep-out ring and the gaps between the slices. The
+partitions' outlines come from their synthesized cell area with the scan flops and 8% for the
+clock tree and hold repair added, and their routed utilization is given in the Levels table.
 
 .. list-table::
    :header-rows: 1
@@ -465,32 +486,27 @@ added.
    * - Region
      - SRAMs and PLL (um\ :sup:`2`)
      - Cells (um\ :sup:`2`)
-     - Area needed (um\ :sup:`2`)
      - Footprint (um)
      - Utilization
    * - slice
      - 9,267
-     - (3,714 + 333 scan) x 1.08 = 4,371
-     - 26,227 at 52%
+     - 4,502 routed
      - 173.664 x 150.93 = 26,211
-     - 52.0%
+     - 52.5% routed
    * - re-rank
      - 6,320
-     - (2,478 + 182 scan) x 1.08 = 2,873
-     - 17,679 at 52%
+     - 3,259 routed
      - 105.408 x 171.45 = 18,072
-     - 50.9%
-   * - top block and PLL region
+     - 53.0% routed
+   * - top block, channels and PLL region
      - 2,600
-     - 4,363 placed, hubs included
-     - 12,894 at 54%, plus the 1,280 ring
-     - 105.408 x 130.41 = 13,746, less the 1,280 ring
-     - 55.9%
+     - 4,303 placed (T9)
+     - 14,419 placeable, ring and gaps aside
+     - 47.9% placed (T9)
    * - die
      -
      -
-     -
-     - 452.736 x 301.86 = 136,662
+     - 457.92 x 305.37 = 139,834
      -
 
 The SRAM areas are the macro sums of the Memories table. The slice holds 2 code SRAMs
@@ -500,24 +516,24 @@ SRAMs (5,618) and the list SRAM (702). The top holds the six crossing SRAMs (1,5
 
 The sizes are chosen in this order:
 
-#. The top is sized first, because it leaves no freedom elsewhere. Its placement with the hub
-   stage reported 4,363 um\ :sup:`2` of cells and taps, which with its SRAMs and the PLL needs
-   12,894 um\ :sup:`2` at 54%, or 14,174 um\ :sup:`2` of centre column with the ring.
 #. The re-rank cannot be shorter than 171.45 um (635 rows), because two query SRAMs of 84 um are
-   stacked with a halo (170.05 um) and one row is kept at each end.
-#. Four slices around the centre column make a 1.5:1 die without channels when the die is two
-   slice heights tall and two slice widths plus the column wide. With the slice at 26,230
-   um\ :sup:`2` (52%) and the column holding the re-rank and the top, this gives the slice
-   173.664 x 150.93 um (402 sites of 0.432 um by 559 rows of 0.27 um) and the column
-   105.408 um (244 sites). The die is 452.736 x 301.86 um, 1.4998:1.
-#. At the column width the re-rank stands at 50.9%, which is within the tolerance of 3 points.
+   stacked with a halo (170.05 um) and one row is kept at each end. At 105.408 um wide it stands at
+   53.0% routed.
+#. The slice is 173.664 x 150.93 um (402 sites of 0.432 um by 559 rows of 0.27 um), 52.5% routed.
+#. The top needs the most room beyond the first pass. T8's routed top cells (5,342 um\ :sup:`2`)
+   with its SRAMs and the PLL stood at 63.7% of the 12,466 um\ :sup:`2` it had. The die goal of
+   140,000 um\ :sup:`2` at 1.5:1 allows a die 458.26 um wide, so the column can widen by 5.52 um.
+   Two channels of 2.592 um (six steps of 0.432 um, site and M5 pitch) give a die of 457.92 um,
+   and 1,131 rows make it 305.37 um tall.
 #. The PLL region is 52.38 um high. It holds the 44 um ring block with a band of 8.38 um above
-   it, where the nets of slices 1 and 3 turn and their hubs sit.
-#. The top block takes the remaining 301.86 - 171.45 - 52.38 = 78.03 um.
+   it, where the nets between its two halves turn and the clock root sits.
+#. The top block takes the remaining 305.37 - 171.45 - 52.38 = 81.54 um.
 
-The earlier outlines (slice 174.96 x 149.85 um, re-rank 99.792 x 174.15 um, top block 73.17 um)
-were derived before the hub stage. With the hubs the top reached 61.9%, and its block was about
-80% full with the core controller fenced in it (``runs/top_placement.rst``).
+The extra width went to channels rather than to a wider re-rank. Both widen the top block and the
+PLL region equally, and differ only in who owns the strip beside the re-rank. The top needs rows
+there for the repeaters of the nets that cross the re-rank, and the re-rank, at 53.0%, needs no
+more area. The wider re-rank was not run; the channels were judged by trial placements and global
+routes (``runs/top_floorplan.rst``), against the abutted floorplan of the first pass.
 
 Synthesized cell density
 ------------------------
@@ -537,9 +553,9 @@ Synthesized cell density
      - 18,783
      - 2,478
      - 0.132
-   * - ``flurries_top`` (own logic, hubs included)
-     - 26,589
-     - 3,575
+   * - ``flurries_top`` (own logic, hubs and pair banks included)
+     - 25,399
+     - 3,409
      - 0.134
 
 The figures count standard cells only, from the ORFS synthesis of each level at the slow corner.
@@ -550,19 +566,22 @@ Placement of the partitions
 ---------------------------
 
 The slice's ports, its clock pin among them, are in a 36 um band at the north end of its east
-edge, on M4 and M6 (horizontal) and M5 (vertical). Every pin is three widths thick, so that a
-flipped slice still has its pins on the top's tracks. Slices 0 and 2 are placed R0 and MY, so
+edge, on M4 and M6, one width thick and on the slice's own tracks. No one track grid of the top
+meets the pins of both the flipped south slices and the upright north ones, so the top's M4 and M6
+tracks follow the south slices' pins up to the north slices' lower edge and the north slices' pins
+above it (``flow/top/floorplan.tcl``). The change lies over the re-rank, where the top has no
+horizontal wire. Slices 0 and 2 are placed R0 and MY, so
 their ports face the top block. Slices 1 and 3 are flipped (MX and R180), so their ports face the
 PLL region. Nets for slices 0 and 2 stay in the top block. The re-rank's data ports are on its
 north edge and its clock pin on its south edge.
 
-The nets for slices 1 and 3 (fill bus, bound, candidate link and command, about 350 each) and the
-clock trunk cross the re-rank on M7. M7 is the top's only layer over a partition, and it runs
-north-south, so no top net can turn over a partition. The nets end at the hubs of slices 1 and 3
-in the PLL region, beside the ring. The 105.408 um column gives 1,647 M7 tracks, so the 700 nets
-take about 43% of them before the top's M7 straps. The trial global routes of the top on stand-in
-abstracts still overflow, so this share has not been confirmed by a clean route. The router's pins
-lie within the top block's 105.408 um of north edge, on M5 and M7.
+The nets for slices 1 and 3 (fill bus, bound, candidate link and command) and the clock trunk
+cross the re-rank on M7 or run down the channels beside it. M7 is the top's only layer over a
+partition, and it runs north-south, so no top net can turn over a partition. The nets end at the
+hubs of slices 1 and 3 in the PLL region, beside the ring, and at slice 1's and slice 3's ports
+from the south pair bank's split buffers. T9's trial global route put 633 to 648 nets over the
+re-rank on M7, about 41% of its free tracks. The router's pins lie within the top block's
+110.592 um of north edge, on M5 and M7.
 
 Inside a slice the dimension split of the memories gives two vertical logic spines of about
 36.5 um. Spine A handles dimensions 0 to 127 of a chunk. It lies between the first code SRAM at
@@ -586,14 +605,18 @@ above the SRAM and the detailed router did not settle there (``runs/partition_ro
 In the top block the crossing SRAMs sit in facing pairs under the north-edge pins they serve, with
 a 10 um logic strip between the two SRAMs of a pair. The stream-input pair is at the west end
 under the ``s_axis`` pins, and the two read-data pairs are at the east end under
-``m_axi_rdata``. The hub registers are placed by script next to their slice pins, and the clock
-root is fixed over the PLL's ``clk_out`` pin. The core controller is not fenced. It is placed at a
-target density of 0.6 over the whole top block, and part of it lands in the PLL region beside the
-hubs of slices 1 and 3. The band between the ring and the re-rank is kept free of cells above the
-ring, because it is the only way between the two halves of the PLL region. With the core fenced
-under the crossing SRAMs, its cells were packed solid and the top's global route overflowed there
-(``runs/top_routing.rst``).
+``m_axi_rdata``. The hub registers of each slice are placed by script next to their slice pins,
+2.5 cell widths apart, and the clock root is fixed over the PLL's ``clk_out`` pin. The north pair
+bank and the core controller are not fenced. They are placed at a target density of 0.6 over the
+top block, the channels and the PLL region.
 
+Each register of the south pair bank drives a pin of slice 1 and one of slice 3, on opposite sides
+of the ring. Neither the re-rank nor the ring leaves a horizontal route between them, so the split
+stage (``flow/top/split.tcl``) gives each such net a buffer for each side in the top block's
+lowest rows, and each branch runs down its own side of the column. The band between the ring and
+the re-rank is kept free of cells above the ring, because it is the only way between the two
+halves of the PLL region. The scan ports of slices 2 and 3 and of the re-rank, and the top's scan
+outputs, are on the south edge east of the ring, and the other south pins west of it.
 
 Clock tree
 ==========

@@ -288,6 +288,69 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 38,416 routing markers, 8,658 shorts, 6,458 deck markers
      - 5,272.3
      - ``top_routing.rst``
+   * - top, P2: T8 placed to an overflow of 0.1 with routability
+     - trial global route
+     - -40.1 placed
+     -
+     -
+     - 1,648
+     -
+     -
+     - ``top_floorplan.rst``
+   * - top, F1: P2 with channels of 2.592 um
+     - trial global route
+     - +1.7 placed
+     - 0
+     -
+     - 666
+     -
+     - 4,678 placed
+     - ``top_floorplan.rst``
+   * - top, T9a to T9k: pair banks, split stage, bin grid, wire estimate
+     - trial global route
+     - -104.2 to +36.3 placed
+     -
+     -
+     - 161 to 4,178
+     -
+     -
+     - ``top_floorplan.rst``
+   * - top, T9: pair banks, channels, placer to 0.1
+     - detailed route, seven passes
+     - -168.6 extracted
+     - -9,471
+     - +6.2
+     - 296
+     - 13,293 (router)
+     -
+     - ``top_routing.rst``
+   * - top, T10: M4 and M6 tracks on the south slices' pins
+     - detailed route, seven passes
+     - -58.9 extracted
+     - -7,692
+     - +12.7
+     - 307
+     - 7,483 (router)
+     -
+     - ``top_routing.rst``
+   * - top, T11: two track patterns, every slice pin on a track
+     - sign-off run (SIGNOFF FAIL, 20 passed)
+     - -50.3
+     - -3,293
+     - +10.3
+     - 321
+     - 549 (router), 591 (deck)
+     - 4,684
+     - ``top_routing.rst``
+   * - slice, own clock trunk from its pin
+     - sign-off run (SIGNOFF PASS)
+     - +65.8
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 4,422
+     - ``partition_routing.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.
@@ -330,3 +393,13 @@ insertion, scan, VT, IR and floorplan scripts ran on that database. Its figures 
 were written by ``signoff run --record``. P1 ran at eight threads from T8's
 ``2_4_pdn.odb`` with the change named in its record, in a scratch copy of the flow of ``57b3d4a``, and is
 not committed. It has no committed picture: its database was not kept.
+
+Runs of the third top pass (``top_floorplan.rst``, ``top_routing.rst``): every trial and T9 to T11
+ran at eight threads (the trials side by side at three or four) on the RTL of ``6f88add`` (pair
+banks) and on the partitions' views of the first pass, with the slice before its own clock trunk.
+P2 and F1 ran on the RTL of ``0a57210``. The trials changed the flow by environment variables in a
+scratch worktree, and what was kept went into the scripts. T11 ran on the flow committed with
+``runs/top_floorplan.rst``, and its sign-off run, flat timing, insertion, scan, VT, density and
+floorplan scripts ran on that database; ``pictures/top_routed.png`` shows it
+(``make picture``). The slice's own clock trunk was routed and signed off on the flow of
+``67cc6b1``, and its figures in ``signoff.csv`` were written by ``signoff run --record``.

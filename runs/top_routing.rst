@@ -512,11 +512,148 @@ Padding spreads the cells but not the wires that meet in the band, and the longe
 timing. The band needs fewer nets through it, or more room beside the read SRAMs, rather than a
 lower cell density alone.
 
+Routes T9 to T11: the second floorplan
+--------------------------------------
+
+T9 is the placement of ``top_floorplan.rst`` (pair banks, channels of 2.592 um, a placer that ends
+at an overflow of 0.1, signal wires estimated on M5). It was taken through the tree, global and
+detailed routing at eight threads with the stage scripts of the flow, on the partitions' views of
+the first pass (the slice before its own clock trunk). The band that broke T8 routed:
+of T9's 13,293 remaining violations, 11,470 lay at the slices' port bands and 962 in the whole top
+block, against 21,559 in T8's band alone.
+
+The port bands were the next cause. The slices' M4 and M6 pins are one width thick and lie on the
+slice's own tracks. Read against the top's stock tracks (``make_tracks`` of the platform), the pins
+of the north slices were 24 nm off on M4 (half the pitch) and 10 nm on M6, and those of the south
+slices 6 and 24 nm. The router then joins a pin with an off-track wire, which meets the
+neighbouring pins' wires and the end-of-line rules::
+
+    Short  net:slice_cmd_op\[8\] net:u_hub0.slice_cand_data\[35\] 173.6050 280.0070 173.6640 280.0090 M4
+    Short  net:north_fill_upper\[113\] net:u_hub0.slice_cand_data\[26\] 173.6050 280.2230 173.6640 280.2250 M4
+
+T10 moved the top's M4 and M6 tracks onto the south slices' pins and raised the north slices by
+110 nm to bring theirs within 4 nm. The south slices' ports then had 128 violations and the north
+slices' 7,224, so 4 nm is still too far. No one track grid fits both halves, because the pins of a
+flipped and an upright slice are offset by different amounts on the two layers. T11 gives the top's
+M4 and M6 tracks two patterns, the south slices' below the north slices' lower edge and the north
+slices' above it (``flow/top/floorplan.tcl``). The change lies over the re-rank, where the top has
+no horizontal wire, and every slice pin but two per slice is on a track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T8
+     - T9
+     - T10
+     - T11
+   * - placed setup (flow report)
+     - -375.7 ps
+     - +18.0 ps
+     - +9.5 ps
+     - +22.5 ps
+   * - setup / hold after the tree
+     - -528.1 / +14.0 ps
+     - -7.1 / +15.0 ps
+     - 0.0 / +14.8 ps
+     - +0.1 / +15.0 ps
+   * - global route overflow (after the tree)
+     - 3,703
+     - 296
+     - 307
+     - 321
+   * - setup / hold after global route
+     -
+     - -80.7 / +13.2 ps
+     - +6.6 / +15.1 ps
+     - +7.6 / +15.0 ps
+   * - detailed route violations, first pass and seventh
+     - 82,901 and 42,271
+     - 24,992 and 13,293
+     - 19,258 and 7,483
+     - 11,679 and 549
+   * - final setup / hold, extracted (flow report)
+     - -572.6 / +7.6 ps
+     - -168.6 / +6.2 ps
+     - -58.9 / +12.7 ps
+     - -50.3 / +10.3 ps
+
+The global route overflow that remains (about 300) lies in gcells that straddle a slice's edge at
+its port band and have no horizontal capacity, and in one 18-pin net (the slot limit's shared input
+to the four ``cmd_limit`` registers) that crosses the ring. The detailed router settles them.
+
+Of T11's 549 violations, 487 are M6 shorts at the slices' edges, most of them at slices 2 and 3
+(278 against 108 at slices 0 and 1), where top wires run into the partition's blockage or its M6
+straps beside a pin; 65 lie in the top block and 61 in the PLL region. The router stops after its
+seventh pass (``DETAILED_ROUTE_END_ITERATION``), and its last three passes took the count from
+571 to 549 only, so more passes alone would not clear them. The worst setup paths after
+extraction run from the read-data crossing to the core's fill registers
+(``u_core.u_fill.factor_quarter``), where the extracted wires are longer than the global route's
+estimate. No ECO stage was run on T11.
+
+The sign-off run of T11 is in "Sign-off of T11" below.
+
+Sign-off of T11
+---------------
+
+``signoff run signoff/flurries_top.toml -j 12 --record`` on T11 (30 minutes) ended SIGNOFF FAIL with
+20 checks passed (equivalence, gate-level simulation, bench, coverage, mutants, crossings, sdc,
+constraints, exceptions, corners, macros, power, placement and goals among them). The die area goal
+(at most 140,000 um\ :sup:`2`) passed. Against T8's run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T8
+     - T11
+   * - setup at SS
+     - -572.6 ps, 1,899 endpoints
+     - -50.3 ps, 184 of 13,449 endpoints
+   * - output setup at SS (``scan_out[5]``)
+     - -270.8 ps
+     - -28.2 ps
+   * - routing markers
+     - 38,416
+     - about 570, 512 of them M6 shorts
+   * - DRC markers of the deck
+     - 6,458 in 21 rules
+     - 591 in 12 rules
+   * - LVS
+     - 206 shorts, 1 open
+     - 30 shorts, 1 open
+   * - VSS pins cut off
+     - 100
+     - 468
+   * - clock pins over 60 ps at TT
+     - 1,282
+     - 1
+   * - electrical slew, pins over
+     - 317 to 607
+     - 429 to 492
+
+The one failing check is ``clocks``: the port skew at ``u_hub1.cand_word`` is 80.8 ps against
+46.9 ps, which T8 did not show; it has a row in ``signoff/pending`` now. Grid, IR, DRC, LVS,
+routing, slack, electrical and levels are open under their rows. The VDDA and VSSA drops did not
+run, because the PLL moved with the wider column and the feed points in ``[power]`` still named the
+old straps. They were written again by ``scripts/power_sources.tcl`` from T11, and a run of
+``--only ir,clocks,levels`` with its own output folder then gave VDDA 0.62% and VSSA 0.27%
+(passed), VDD 28.1% at the south clock root's buffer, which is cut off from the grid, and VSS not in
+one piece; clocks was then open under its new row. ``levels`` fails because the top was built on the slice of the first pass,
+which no run of the slice judged in this checkout.
+
+Own scripts on T11: ``make check-flat LEVEL=top`` fails on function mode at SS (setup -75.3 ps,
+hold +26.6 ps, 4 port budget misses) and passes at FF (+79.2 / +7.4 ps) and in capture and shift.
+``make check-insertion LEVEL=top``: mean 483.5 ps, max 607.2 ps in slice 2 against 595 ps, on the
+slice's old tree. ``make top-check``: utilization 51.0%, channels 2.592 um, three signal nets and
+the PLL's ``lock`` and ``power_down`` with wires in the keep-out. ``make check-vt``: 7.3% SLVT.
+``make check-scan``: 12 chains, 27,021 flops. ``make check-density``: one bin at 80.8%.
+
 Not done
 --------
 
-A detailed route that settles. The top block cannot hold the core at a density that routes (68% of
-its free area with the core held north, T4), and a core spread into the PLL region routes better
-but crosses the re-rank on its critical paths (T8). The area of the top's own logic (4,725 um2 of
-cells and taps against the plan's 1,170) is the cause, and the next floorplan or a smaller core has
-to settle it. Within the top block, the band under the read SRAMs is where the route fails.
+A detailed route with no violation. T11 ends with 549, at the east slices' ports and in small
+groups in the top block and the PLL region, and its setup misses by 50.3 ps on the fill path. T11
+was built on the slice of the first pass; the slice with its own clock trunk
+(``partition_routing.rst``) lowers the slice's latency by about 94 ps, so the top's tree has to be
+built again on its views.

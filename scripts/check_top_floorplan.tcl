@@ -16,6 +16,7 @@ set target_utilization 54.0
 set utilization_tolerance 3.0
 set ring_um 8.0
 set aspect_ratio 1.5
+set channel_limit 12.0
 set slice_orientations {u_slice0 R0 u_slice1 MX u_slice2 MY u_slice3 R180}
 set macro_orientations {R0 MY}
 set pin_layers {M5 M7}
@@ -107,12 +108,13 @@ foreach inst $slices {
     set north_half [expr {$wanted in {R0 MY}}]
     set corner_x [expr {$west_side ? [$box xMin] == [$die xMin] : [$box xMax] == [$die xMax]}]
     set corner_y [expr {$north_half ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
-    set abuts [expr {$west_side ? [$box xMax] == [$rerank_box xMin] : [$box xMin] == [$rerank_box xMax]}]
+    set channel [um [expr {$west_side ? [$rerank_box xMin] - [$box xMax] : [$box xMin] - [$rerank_box xMax]}]]
+    puts [format "check_top_floorplan: %s has a channel of %.3f um to the re-rank" $name $channel]
     if {!$corner_x || !$corner_y} {
         miss "$name is not in its die corner"
     }
-    if {!$abuts} {
-        miss "$name leaves a channel to the centre column"
+    if {$channel < 0 || $channel > $channel_limit} {
+        miss [format "%s leaves a channel of %.3f um to the re-rank, allowed 0 to %.1f" $name $channel $channel_limit]
     }
 }
 if {[$rerank getOrient] ne "R0"} {
@@ -391,6 +393,10 @@ if {$found ne $expected} {
 }
 
 # Check the north pins' layers, span and tracks
+#
+# The top block's north edge runs between the north slices.
+set column_west [[[$block findInst u_slice0] getBBox] xMax]
+set column_east [[[$block findInst u_slice2] getBBox] xMin]
 set last_x [dict create]
 foreach pin $north {
     lassign $pin x name layer_name
@@ -398,7 +404,7 @@ foreach pin $north {
         miss "north pin $name is on $layer_name"
         continue
     }
-    if {$x < [$rerank_box xMin] || $x > [$rerank_box xMax]} {
+    if {$x < $column_west || $x > $column_east} {
         miss "north pin $name lies outside the top block's edge"
     }
     set layer [$tech findLayer $layer_name]
@@ -415,7 +421,7 @@ foreach pin $north {
 # Check utilization
 #
 # The top's cells, taps, SRAMs and PLL over the die less the partition
-# footprints and the PLL's ring.
+# footprints, the PLL's ring and the gaps between the slices.
 proc area_um2 {box} {
     return [expr {double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1]) / $::dbu / $::dbu}]
 }
@@ -432,9 +438,23 @@ foreach inst [$block getInsts] {
         set used [expr {$used + $area}]
     }
 }
-set top_area [expr {[area_um2 [box_list $die]] - $partitions - $ring_area / $dbu / $dbu}]
+
+# Take out the gaps between north and south slices
+#
+# A 1.5:1 die taller than two slices leaves a strip between the slices of
+# each side with no rows, which is not the top's placeable area.
+set gaps 0.0
+foreach {north south} {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set north_box [[$block findInst $north] getBBox]
+    set south_box [[$block findInst $south] getBBox]
+    set gap [list [$south_box xMin] [$south_box yMax] [$south_box xMax] [$north_box yMin]]
+    if {[lindex $gap 3] > [lindex $gap 1]} {
+        set gaps [expr {$gaps + [area_um2 $gap]}]
+    }
+}
+set top_area [expr {[area_um2 [box_list $die]] - $partitions - $ring_area / $dbu / $dbu - $gaps}]
 set utilization [expr {100.0 * $used / $top_area}]
-puts [format "check_top_floorplan: utilization %.1f%% of %.0f um2" $utilization $top_area]
+puts [format "check_top_floorplan: utilization %.1f%% of %.0f um2 (slice gaps of %.0f um2 aside)" $utilization $top_area $gaps]
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     miss [format "utilization %.1f%%, target %.0f%% within %.0f" $utilization $target_utilization $utilization_tolerance]
 }

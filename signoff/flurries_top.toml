@@ -216,5 +216,5 @@ reason = "the tlast and read-error columns beside the crossing SRAMs are read in
 [power]
 sources.VDD = [["M9", 133.600, 25.000], ["M9", 133.600, 75.000], ["M9", 133.600, 125.000], ["M9", 133.600, 175.000], ["M9", 133.600, 225.000], ["M9", 133.600, 275.000], ["M9", 176.800, 25.000], ["M9", 176.800, 75.000], ["M9", 176.800, 125.000], ["M9", 176.800, 175.000], ["M9", 176.800, 225.000], ["M9", 176.800, 275.000], ["M9", 220.000, 75.000], ["M9", 220.000, 125.000], ["M9", 220.000, 175.000], ["M9", 220.000, 225.000], ["M9", 220.000, 275.000], ["M9", 263.200, 25.000], ["M9", 263.200, 75.000], ["M9", 263.200, 125.000], ["M9", 263.200, 175.000], ["M9", 263.200, 225.000], ["M9", 263.200, 275.000], ["M9", 306.400, 25.000], ["M9", 306.400, 75.000], ["M9", 306.400, 125.000], ["M9", 306.400, 175.000], ["M9", 306.400, 225.000], ["M9", 306.400, 275.000], ["M9", 4.000, 25.000], ["M9", 4.000, 75.000], ["M9", 4.000, 125.000], ["M9", 4.000, 175.000], ["M9", 4.000, 225.000], ["M9", 4.000, 275.000], ["M9", 349.600, 25.000], ["M9", 349.600, 75.000], ["M9", 349.600, 125.000], ["M9", 349.600, 175.000], ["M9", 349.600, 225.000], ["M9", 349.600, 275.000], ["M9", 392.800, 25.000], ["M9", 392.800, 75.000], ["M9", 392.800, 125.000], ["M9", 392.800, 175.000], ["M9", 392.800, 225.000], ["M9", 392.800, 275.000], ["M9", 436.000, 25.000], ["M9", 436.000, 75.000], ["M9", 436.000, 125.000], ["M9", 436.000, 175.000], ["M9", 436.000, 225.000], ["M9", 436.000, 275.000], ["M9", 47.200, 25.000], ["M9", 47.200, 75.000], ["M9", 47.200, 125.000], ["M9", 47.200, 175.000], ["M9", 47.200, 225.000], ["M9", 47.200, 275.000], ["M9", 90.400, 25.000], ["M9", 90.400, 75.000], ["M9", 90.400, 125.000], ["M9", 90.400, 175.000], ["M9", 90.400, 225.000], ["M9", 90.400, 275.000]]
 sources.VSS = [["M9", 137.200, 25.000], ["M9", 137.200, 75.000], ["M9", 137.200, 125.000], ["M9", 137.200, 175.000], ["M9", 137.200, 225.000], ["M9", 137.200, 275.000], ["M9", 180.400, 25.000], ["M9", 180.400, 75.000], ["M9", 180.400, 125.000], ["M9", 180.400, 175.000], ["M9", 180.400, 225.000], ["M9", 180.400, 275.000], ["M9", 223.600, 75.000], ["M9", 223.600, 125.000], ["M9", 223.600, 175.000], ["M9", 223.600, 225.000], ["M9", 223.600, 275.000], ["M9", 266.800, 25.000], ["M9", 266.800, 75.000], ["M9", 266.800, 125.000], ["M9", 266.800, 175.000], ["M9", 266.800, 225.000], ["M9", 266.800, 275.000], ["M9", 310.000, 25.000], ["M9", 310.000, 75.000], ["M9", 310.000, 125.000], ["M9", 310.000, 175.000], ["M9", 310.000, 225.000], ["M9", 310.000, 275.000], ["M9", 353.200, 25.000], ["M9", 353.200, 75.000], ["M9", 353.200, 125.000], ["M9", 353.200, 175.000], ["M9", 353.200, 225.000], ["M9", 353.200, 275.000], ["M9", 396.400, 25.000], ["M9", 396.400, 75.000], ["M9", 396.400, 125.000], ["M9", 396.400, 175.000], ["M9", 396.400, 225.000], ["M9", 396.400, 275.000], ["M9", 439.600, 25.000], ["M9", 439.600, 75.000], ["M9", 439.600, 125.000], ["M9", 439.600, 175.000], ["M9", 439.600, 225.000], ["M9", 439.600, 275.000], ["M9", 50.800, 25.000], ["M9", 50.800, 75.000], ["M9", 50.800, 125.000], ["M9", 50.800, 175.000], ["M9", 50.800, 225.000], ["M9", 50.800, 275.000], ["M9", 7.600, 25.000], ["M9", 7.600, 75.000], ["M9", 7.600, 125.000], ["M9", 7.600, 175.000], ["M9", 7.600, 225.000], ["M9", 7.600, 275.000], ["M9", 94.000, 25.000], ["M9", 94.000, 75.000], ["M9", 94.000, 125.000], ["M9", 94.000, 175.000], ["M9", 94.000, 225.000], ["M9", 94.000, 275.000]]
-sources.VDDA = [["M9", 223.368, 22.000]]
-sources.VSSA = [["M9", 228.168, 22.000]]
+sources.VDDA = [["M9", 225.960, 22.000]]
+sources.VSSA = [["M9", 230.760, 22.000]]

@@ -24,3 +24,11 @@ utl::teeStringBegin
 read_sdc $::env(SDC_FILE)
 set sdc_messages [utl::teeStringEnd]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate signal wires on a routing layer of the level's own
+#
+# At the top the long nets run over the re-rank on M7, and the platform's
+# average (32 ohm/um) made repair buffer them where no row is.
+if {[info exists ::env(SIGNAL_RC_LAYER)]} {
+    set_wire_rc -signal -layer $::env(SIGNAL_RC_LAYER)
+}

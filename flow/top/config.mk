@@ -43,6 +43,21 @@ export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2
 export MACRO_HALO = 2.0
 
+# Floorplan
+#
+# Channels of 2.592 um (six steps of 0.432 um, site and M5 pitch) between the re-rank and the
+# slices give the largest 1.5:1 die within the 140,000 um2 goal:
+# 457.92 x 305.37 um.
+export TOP_CHANNEL = 2.592
+
+# Wire estimates
+#
+# Signal wires are estimated on M5 (19 ohm/um) rather than the platform's
+# average of 32 ohm/um. The top's long nets cross the re-rank on M7
+# (12.5 ohm/um), and with the average the placement repair put 2,946
+# long-wire buffers into T8, most of them in the rows at the re-rank's edge.
+export SIGNAL_RC_LAYER = M5
+
 # Synthesis hook
 export SYNTH_CANONICALIZE_TCL = flow/top/synth_blackboxes.tcl
 

@@ -109,8 +109,8 @@ proc fence_um {value} {
     return [expr {$value / double($::fence_dbu)}]
 }
 set rerank_box [[$block findInst u_rerank] getBBox]
-set column_west [fence_um [$rerank_box xMin]]
-set column_east [fence_um [$rerank_box xMax]]
+set column_west [fence_um [[[$block findInst u_slice0] getBBox] xMax]]
+set column_east [fence_um [[[$block findInst u_slice2] getBBox] xMin]]
 set top_south [fence_um [$rerank_box yMax]]
 set pll_north [fence_um [$rerank_box yMin]]
 set sram_south [fence_um [[$block getDieArea] yMax]]
@@ -203,7 +203,7 @@ proc hub_place {name box} {
         set y [expr {$south + $row * $row_height}]
         $inst setLocation [expr {round($x * $fence_dbu)}] [expr {round($y * $fence_dbu)}]
         $inst setPlacementStatus FIRM
-        lset row_fill $row [expr {$used + $cell_width * 1.5}]
+        lset row_fill $row [expr {$used + $cell_width * 2.5}]
     }
     puts [format "fences: %s %d registers placed in %.1f x %.1f um" $name [llength $targets] \
         $width [expr {$north - $south}]]

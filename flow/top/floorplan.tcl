@@ -50,27 +50,93 @@ puts [format "floorplan: slice %.3f x %.3f um, re-rank %.3f x %.3f um" \
 
 # Derive the die
 #
-# The slices fill the four corners and the centre column is as wide as the
-# re-rank, so the die follows from the footprints alone. The PLL region at
-# the south of the column holds the PLL with its 8 um ring (44 um) and a band
-# of 8.4 um above it where the nets of slices 1 and 3 turn. The top block
-# takes the rest of the column above the re-rank.
+# The slices fill the four corners. The centre column holds the re-rank with
+# a channel on each side, beside the slices' port bands, where the nets of
+# slices 1 and 3 and the fill trunk to the south hubs run without crossing
+# the re-rank. The die height follows from the width at 1.5:1 in whole rows,
+# and the top block takes what the re-rank and the PLL region leave. The PLL
+# region holds the PLL with its 8 um ring (44 um) and a band of 8.4 um above
+# it where the nets of slices 1 and 3 turn.
+set channel_width $::env(TOP_CHANNEL)
+set row_height 0.27
 set column_west $slice_width
-set column_east [expr {$slice_width + $rerank_width}]
-set die_width [expr {2 * $slice_width + $rerank_width}]
-set die_height [expr {2 * $slice_height}]
+set column_east [expr {$slice_width + $rerank_width + 2 * $channel_width}]
+set die_width [expr {2 * $slice_width + $rerank_width + 2 * $channel_width}]
+set die_height [expr {$row_height * round($die_width / 1.5 / $row_height)}]
 set pll_region_height 52.38
 set top_block_height [expr {$die_height - $rerank_height - $pll_region_height}]
-puts [format "floorplan: die %.3f x %.3f um, aspect %.3f, top block %.3f um, PLL region %.3f um" \
-    $die_width $die_height [expr {$die_width / $die_height}] $top_block_height $pll_region_height]
-if {$top_block_height < 40.0} {
+puts [format "floorplan: die %.3f x %.3f um, aspect %.4f, channels %.3f um, top block %.3f um, PLL region %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $channel_width $top_block_height $pll_region_height]
+if {$top_block_height < 40.0 || $die_height < 2 * $slice_height} {
     error "floorplan: the top block is only $top_block_height um tall"
+}
+
+# Put the slices' M4 and M6 pins on the top's tracks
+#
+# The slice's pins lie on its own tracks. Flipped at the south edge and
+# upright at the north edge, they fell up to half a pitch between the top's
+# stock tracks, and T8 and T9 had about 10,000 detailed routing violations
+# at the slices' ports. With the pins 4 nm off the tracks, T10 still had
+# 7,224 there, against 128 at the south slices, whose pins were on them.
+# No one grid fits both halves, so the top's M4 and M6 tracks take the
+# south slices' offset up to the north slices' lower edge and the north
+# slices' offset above it. The re-rank spans the change, and the top has
+# no horizontal wire over it.
+set track_pitch {M4 48 M6 64}
+set pin_offsets [dict create]
+foreach mterm [$slice_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer_name [[$box getTechLayer] getName]
+            if {![dict exists $track_pitch $layer_name]} continue
+            set pitch [dict get $track_pitch $layer_name]
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict incr pin_offsets "$layer_name [expr {$centre % $pitch}]"
+        }
+    }
+}
+set slice_dbu [$slice_master getHeight]
+set north_y [expr {round(($die_height - $slice_height) * $dbu)}]
+set south_offset [dict create]
+set north_offset [dict create]
+dict for {layer_name pitch} $track_pitch {
+    set best_count 0
+    dict for {key count} $pin_offsets {
+        lassign $key key_layer offset
+        if {$key_layer eq $layer_name && $count > $best_count} {
+            set best_count $count
+            set pin_offset $offset
+        }
+    }
+    dict set south_offset $layer_name [expr {(($slice_dbu - $pin_offset) % $pitch + $pitch) % $pitch}]
+    dict set north_offset $layer_name [expr {($north_y + $pin_offset) % $pitch}]
+    puts [format "floorplan: %s tracks at offset %d nm in the south and %d nm in the north, on %d of the slice's pins" \
+        $layer_name [dict get $south_offset $layer_name] [dict get $north_offset $layer_name] $best_count]
 }
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 set block [ord::get_db_block]
+set die_top [expr {round($die_height * $dbu)}]
+dict for {layer_name pitch} $track_pitch {
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    odb::dbTrackGrid_destroy $grid
+    set grid [odb::dbTrackGrid_create $block $layer]
+    $grid addGridPatternX $x_origin $x_count $x_step
+    set south_origin [dict get $south_offset $layer_name]
+    set south_count [expr {($north_y - $south_origin - 1) / $pitch + 1}]
+    set north_origin [expr {$north_y + (([dict get $north_offset $layer_name] - $north_y) % $pitch + $pitch) % $pitch}]
+    set south_last [expr {$south_origin + ($south_count - 1) * $pitch}]
+    if {$north_origin - $south_last < $pitch} {
+        incr north_origin $pitch
+    }
+    set north_count [expr {($die_top - $north_origin) / $pitch}]
+    $grid addGridPatternY $south_origin $south_count $pitch
+    $grid addGridPatternY $north_origin $north_count $pitch
+}
 
 # Sort the macros by master and name
 set slices {}
@@ -131,10 +197,35 @@ proc place_partition {inst orientation x y} {
 dict for {index place} $slice_place {
     lassign $place orientation side half
     set x [expr {$side eq "west" ? 0 : $column_east}]
-    set y [expr {$half eq "south" ? 0 : $slice_height}]
+    set y [expr {$half eq "south" ? 0 : $die_height - $slice_height}]
     place_partition [dict get $slices $index] $orientation $x $y
 }
-place_partition $rerank R0 $column_west $pll_region_height
+place_partition $rerank R0 [expr {$column_west + $channel_width}] $pll_region_height
+
+# Keep the gaps between the north and south slices free
+#
+# The 1.5:1 die is taller than two slices, which leaves a gap of a few rows
+# between the north and the south slice on each side. No cell belongs there,
+# so its rows are cut back to the centre column.
+set gap_south [expr {round($slice_height * $dbu)}]
+set gap_north [expr {round(($die_height - $slice_height) * $dbu)}]
+set column_box [list [expr {round($column_west * $dbu)}] [expr {round($column_east * $dbu)}]]
+set gap_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $gap_south || [$box yMax] > $gap_north} continue
+    lassign $column_box keep_west keep_east
+    set site [$row getSite]
+    set site_step [$row getSpacing]
+    set first [expr {int(ceil(($keep_west - [$box xMin]) / double($site_step)))}]
+    set sites [expr {int(($keep_east - [$box xMin]) / $site_step) - $first}]
+    set row_args [list $block [$row getName] $site [expr {[$box xMin] + $first * $site_step}] [$box yMin] \
+        [$row getOrient] HORIZONTAL $sites $site_step]
+    odb::dbRow_destroy $row
+    odb::dbRow_create {*}$row_args
+    incr gap_rows
+}
+puts [format "floorplan: %d rows in the slice gaps cut back to the column" $gap_rows]
 
 # Place the PLL mid-south
 #
@@ -160,7 +251,6 @@ puts [format "floorplan: PLL at %.3f %.3f, keep-out %s" $pll_x $pll_y $keepout]
 # is the westmost, as the pins are.
 set halo 2.0
 set strip 10.0
-set row_height 0.27
 set site_width 0.054
 set ram_top [expr {$die_height - 8.0}]
 proc place_pair {west_inst east_inst west_x} {

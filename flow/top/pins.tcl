@@ -91,33 +91,40 @@ puts [format "pins: %d north pins from %.3f to %.3f um, %.3f um apart, on M5 and
 
 # South edge beside the PLL
 #
-# clk_ref is next to the ring on its west side, the other inputs follow
-# westwards, and the scan outputs lie east of the ring.
+# clk_ref is next to the ring on its west side and the other pins follow
+# outwards on the side of what they serve. The scan ports of the east slices
+# and the re-rank (chains 4 to 9) and the top's scan outputs lie east of the
+# ring, the rest west of it. A scan port on the far side of its slice
+# had to pass under the ring (273 overflow in the trial route).
 set south_step 0.48
-set inputs {}
-set outputs {}
-foreach name $south_pins {
+set west_pins {}
+set east_pins {}
+foreach name [lsort -dictionary $south_pins] {
     if {$name eq "clk_ref"} continue
-    if {[[$block findBTerm $name] getIoType] eq "OUTPUT"} {
-        lappend outputs $name
+    set east 0
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit]} {
+        set east [expr {($bit >= 4 && $bit <= 9) || ($direction eq "out" && $bit >= 10)}]
+    }
+    if {$east} {
+        lappend east_pins $name
     } else {
-        lappend inputs $name
+        lappend west_pins $name
     }
 }
 set x [expr {$keep_west - 1.0}]
-foreach name [concat clk_ref [lsort -dictionary $inputs]] {
+foreach name [concat clk_ref $west_pins] {
     place_edge_pin $name M5 $x south
     set x [expr {$x - $south_step}]
 }
 if {$x < $column_west} {
-    error "pins: south inputs reach past the centre column"
+    error "pins: south pins reach past the centre column on the west"
 }
 set x [expr {$keep_east + 1.0}]
-foreach name [lsort -dictionary $outputs] {
+foreach name $east_pins {
     place_edge_pin $name M5 $x south
     set x [expr {$x + $south_step}]
 }
 if {$x > $column_east} {
-    error "pins: south outputs reach past the centre column"
+    error "pins: south pins reach past the centre column on the east"
 }
-puts "pins: clk_ref and [llength $inputs] inputs west of the ring, [llength $outputs] outputs east of it"
+puts "pins: clk_ref and [llength $west_pins] pins west of the ring, [llength $east_pins] east of it"

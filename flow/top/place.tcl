@@ -14,17 +14,18 @@ source flow/top/split.tcl
 
 # Place with timing
 #
-# With the core controller fenced under the crossing SRAMs (71% of its
-# fence), the cells there were packed solid and the trial global route
-# overflowed by 59,028, almost all of it in the fence. Unfenced at a target
-# density of 0.6 the core spreads over the top block and the trial route
-# overflows by 16,755, of which 62 in the top block; at 0.7 the top block
-# overflowed again (27,113). The placer still diverges below an overflow of
-# about 0.2, so it stops at 0.4 and legalization takes the rest.
+# The placer runs to its normal overflow of 0.1. With its stock bin grid
+# (512 x 512 bins of 0.9 x 0.6 um over the whole die) and step coefficient
+# it diverged below an overflow of about 0.2 in every trial and reverted to
+# that snapshot, and stopped at 0.4 (as in T8) it left clumps that
+# legalization packed to 98% of a 10 um bin. The movable cells take 3% of
+# the die, so the bins are made twice as large and the density penalty is
+# raised more slowly; it then ends at 0.1 after about 2,400 iterations.
 set density 0.6
-set overflow 0.4
-puts "place: timing-driven pass, density $density, overflow $overflow"
-global_placement -timing_driven -density $density -overflow $overflow
+set overflow 0.1
+puts "place: timing and routability driven pass, density $density, overflow $overflow"
+global_placement -timing_driven -routability_driven -density $density -overflow $overflow \
+    -bin_grid_count 256 -max_phi_coef 1.02
 
 # Buffer long and high-fanout nets
 hub_release

@@ -65,11 +65,11 @@ foreach net [$block getNets] {
 # clock trunk's buffer.
 set split_south [expr {[$rerank_box yMax] + round(0.27 * $split_dbu)}]
 set split_row [expr {round(0.27 * $split_dbu)}]
-set split_step [expr {2 * [$split_master getWidth]}]
+set split_step [expr {8 * [$split_master getWidth]}]
 set split_centre [expr {([$rerank_box xMin] + [$rerank_box xMax]) / 2}]
 set split_span [dict create \
-    west [list [expr {[$rerank_box xMin] + round(($hub_width + 1.0) * $split_dbu)}] [expr {$split_centre - round(3.0 * $split_dbu)}]] \
-    east [list [expr {$split_centre + round(3.0 * $split_dbu)}] [expr {[$rerank_box xMax] - round(($hub_width + 1.0) * $split_dbu)}]]]
+    west [list [expr {round(($column_west + $hub_width + 1.0) * $split_dbu)}] [expr {$split_centre - round(3.0 * $split_dbu)}]] \
+    east [list [expr {$split_centre + round(3.0 * $split_dbu)}] [expr {round(($column_east - $hub_width - 1.0) * $split_dbu)}]]]
 set split_next [dict create west {} east {}]
 dict for {side span} $split_span {
     dict set split_next $side [list [lindex $span 0] $split_south]

@@ -1,0 +1,16 @@
+# Layout picture
+
+if {![info exists ::env(PICTURE_DB)] || ![file readable $::env(PICTURE_DB)]} {
+    puts "picture: FAIL, cannot read PICTURE_DB"
+    exit 1
+}
+read_db $::env(PICTURE_DB)
+
+# Draw the cells and signal wires, not the supply mesh
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)
+if {![file exists $::env(PICTURE_PNG)]} {
+    puts "picture: FAIL, no picture written"
+    exit 1
+}
+puts "picture: $::env(PICTURE_DB) drawn in $::env(PICTURE_PNG)"

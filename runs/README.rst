@@ -398,8 +398,8 @@ Runs of the third top pass (``top_floorplan.rst``, ``top_routing.rst``): every t
 ran at eight threads (the trials side by side at three or four) on the RTL of ``6f88add`` (pair
 banks) and on the partitions' views of the first pass, with the slice before its own clock trunk.
 P2 and F1 ran on the RTL of ``0a57210``. The trials changed the flow by environment variables in a
-scratch worktree, and what was kept went into the scripts. T11 ran on the flow committed with
-``runs/top_floorplan.rst``, and its sign-off run, flat timing, insertion, scan, VT, density and
+scratch worktree, and what was kept went into the scripts. T11 ran on the flow of ``539d8d8`` (committed with
+``runs/top_floorplan.rst``), and its sign-off run, flat timing, insertion, scan, VT, density and
 floorplan scripts ran on that database; ``pictures/top_routed.png`` shows it
 (``make picture``). The slice's own clock trunk was routed and signed off on the flow of
 ``67cc6b1``, and its figures in ``signoff.csv`` were written by ``signoff run --record``.

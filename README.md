@@ -30,7 +30,7 @@ slice (`6f88add`, T8's band density and split buffers in `runs/top_routing.rst`)
 Figures come from the runs named beside them (records in `runs/`). The re-rank's routed figures come
 from the RTL of `0a57210` and the flow of `c59f036`, the slice's from the same RTL and the flow of
 `67cc6b1` (its own clock trunk). The top's routed figures come from T11: the RTL of `6f88add` (pair
-banks) and the flow of the commit that adds `runs/top_floorplan.rst`, on the partitions' views of
+banks) and the flow of `539d8d8`, on the partitions' views of
 the first pass (the slice before its clock trunk), with its sign-off run on that layout
 (`runs/top_routing.rst`). The commits behind earlier figures are listed at the end of
 `runs/README.rst`. Figures that rest on the kit's typical-only SRAM views are estimates.

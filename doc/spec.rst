@@ -61,7 +61,7 @@ Levels
      - 9,000
      - 25,399 (own logic)
      - 3,409
-     - 35,414, 5,342 (T8, before the pair banks)
+     - 32,278, 4,760 (T11)
      - crossings, packet decode, reload and read manager, candidate arbiter, bound stage, slice
        pair banks (``u_hub_north``, ``u_hub_south``) and hubs (``u_hub0`` to ``u_hub3``), PLL
    * - ``flurries_slice``
@@ -69,7 +69,7 @@ Levels
      - 21,000
      - 28,400
      - 3,714
-     - 33,875, 4,502
+     - 33,626, 4,511
      - one lane of code memory and popcount, estimator, filter, candidate FIFO
    * - ``flurries_rerank``
      - 1 (``u_rerank``)
@@ -83,7 +83,7 @@ The planned counts were estimates made before any RTL. The synthesized counts ar
 after synthesis, with buffers and ties included and SRAMs and the PLL left out; the top was
 synthesized with the partitions as black boxes. The routed counts add scan, the clock tree, repair
 and hold buffers and taps, with fill left out, and come from the routed databases of the
-partitions (RTL of ``0a57210``) and of the top's T8. The top's own logic is 2.8 times its plan:
+partitions (RTL of ``0a57210``, the slice with its own clock trunk) and of the top's T11. The top's own logic is 2.8 times its plan:
 the candidate arbiter alone takes about 8,100 cells (``runs/top_area.rst``).
 
 The slice has one parameter, ``LANES``, which takes its value from ``flurries_pkg``. Each lane
@@ -490,9 +490,9 @@ clock tree and hold repair added, and their routed utilization is given in the L
      - Utilization
    * - slice
      - 9,267
-     - 4,502 routed
+     - 4,511 routed
      - 173.664 x 150.93 = 26,211
-     - 52.5% routed
+     - 52.6% routed
    * - re-rank
      - 6,320
      - 3,259 routed
@@ -500,9 +500,9 @@ clock tree and hold repair added, and their routed utilization is given in the L
      - 53.0% routed
    * - top block, channels and PLL region
      - 2,600
-     - 4,303 placed (T9)
+     - 4,760 routed (T11)
      - 14,419 placeable, ring and gaps aside
-     - 47.9% placed (T9)
+     - 51.0% routed (T11)
    * - die
      -
      -
@@ -519,7 +519,7 @@ The sizes are chosen in this order:
 #. The re-rank cannot be shorter than 171.45 um (635 rows), because two query SRAMs of 84 um are
    stacked with a halo (170.05 um) and one row is kept at each end. At 105.408 um wide it stands at
    53.0% routed.
-#. The slice is 173.664 x 150.93 um (402 sites of 0.432 um by 559 rows of 0.27 um), 52.5% routed.
+#. The slice is 173.664 x 150.93 um (402 sites of 0.432 um by 559 rows of 0.27 um), 52.6% routed.
 #. The top needs the most room beyond the first pass. T8's routed top cells (5,342 um\ :sup:`2`)
    with its SRAMs and the PLL stood at 63.7% of the 12,466 um\ :sup:`2` it had. The die goal of
    140,000 um\ :sup:`2` at 1.5:1 allows a die 458.26 um wide, so the column can widen by 5.52 um.
@@ -641,7 +641,14 @@ register tree, not to a separate macro tree.
    * - total, PLL output to every register and SRAM clock pin
      - 595
 
-A partition's farthest register is about 325 um from its pin (175 + 150 um in a slice).
+A partition's farthest register is about 325 um from its pin (175 + 150 um in a slice). The slice
+builds its own trunk from its pin (``flow/slice/clock_trunk.tcl``): a root buffer at the pin, six
+branches with one repeater each, and 32 taps at the centres of their registers, with the stock tree
+builder below the taps. Routed, its insertion from the pin is 225.7 ps at most at SS against the
+250 ps share. The re-rank's stock tree reaches 249.2 ps. At the top of T11 the PLL output reaches the
+slices' clock pins in about 190 ps at SS (placement estimate after the tree), inside the 300 ps
+share; its measured total to the slices' registers (607.2 ps) still rests on the slice's first
+tree, whose share was 315.5 ps.
 
 
 Power

@@ -649,6 +649,18 @@ slice's old tree. ``make top-check``: utilization 51.0%, channels 2.592 um, thre
 the PLL's ``lock`` and ``power_down`` with wires in the keep-out. ``make check-vt``: 7.3% SLVT.
 ``make check-scan``: 12 chains, 27,021 flops. ``make check-density``: one bin at 80.8%.
 
+Repeatability of the finishing stage
+------------------------------------
+
+T8's first finishing run reported hold +7.6 ps and its second +11.3 ps. The two did not have the
+same inputs: the second ran with ``flow/top/names.tcl``, which renamed 476 nets that shared a name
+with their split buffer, and the first ran on the flow of ``f5c88c8`` with those clashes in place.
+The stage itself repeats: the finishing stage of T11 was run three times on the same
+``5_2_route.odb`` at eight threads (once in the flow and twice in copies), and each gave setup
+-50.3 ps, hold +10.3 ps and a setup TNS of -3,292.9 ps. T8's two runs were not repeated, so the
+clashing names, which also stopped Yosys and Verilator on that netlist, remain the likely cause
+rather than a shown one.
+
 Not done
 --------
 

@@ -15,8 +15,9 @@ mode), the slice on its own clock trunk. The top is routed (T11 in `runs/top_rou
 floorplan with channels of 2.592 um beside the re-rank, one register bank per slice pair, a placer
 that ends at its normal overflow and the top's M4 and M6 tracks on the slices' pins. Its detailed
 route ends with 549 violations (T8, the last pass's layout, had 42,271), most of them M6 shorts at
-the east slices' ports, and its setup misses by 50.3 ps after extraction. Its whole sign-off run ends SIGNOFF FAIL with 20 checks passed and the die goal met; clocks fails
-on one port register's skew, and grid, IR, DRC, LVS, routing, slack, electrical and levels are open,
+the east slices' ports, and its setup misses by 50.3 ps after extraction. Its whole sign-off run
+ends SIGNOFF FAIL with 20 checks passed and the die goal met. Clocks failed on one port register's
+skew, which now has its row, and grid, IR, DRC, LVS, routing, slack, electrical and levels are open,
 each with its figure in `signoff/pending`.
 Closed: the slice's and the re-rank's sign-off, and the top's checks that pass. Open: everything
 under Open below and in `signoff/pending`.
@@ -49,7 +50,7 @@ the first pass (the slice before its clock trunk), with its sign-off run on that
 | re-rank setup / hold slack, routed | >= 0 | +55.9 / +12.4 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/partition_routing.rst` |
 | die area | at most 140,000 um2 | 139,834 um2 | `doc/spec.rst`, Floorplan |
 | die aspect, long edge north | 1.5:1 | 457.92 x 305.37 um (1.4996:1) | `doc/spec.rst`, Floorplan |
-| utilization | 52% partitions, 54% top | slice 52.5%, re-rank 53.0% (routed); top 51.0% routed (T11) | `doc/spec.rst`, `make top-check` |
+| utilization | 52% partitions, 54% top | slice 52.6%, re-rank 53.0% (routed); top 51.0% routed (T11) | `doc/spec.rst`, `make top-check` |
 | placed density | no 10 um bin over 80% | T11 one bin of 120 at 80.8% (T8: 31 of 99, 98.2%) | `make check-density` |
 | SLVT share | at most 32% | slice 5.8%, re-rank 4.7%, top 7.3% (routed, T11) | `make check-vt` |
 | channels | at most 12 um | 2.592 um between the re-rank and each slice | `doc/spec.rst`, `make top-check` |

@@ -114,7 +114,7 @@ port-checks:
 
 # Layout picture of a level's database for runs/pictures (DB and PNG name them)
 picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(DB) PICTURE_PNG=$(PNG) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(DB) PICTURE_PNG=$(PNG) PICTURE_WIDTH=$(or $(WIDTH),640) \
 	openroad -exit -no_init -no_splash -threads 1 scripts/picture.tcl
 
 # Checks of every landing (README's test command)

@@ -402,4 +402,7 @@ scratch worktree, and what was kept went into the scripts. T11 ran on the flow o
 ``runs/top_floorplan.rst``), and its sign-off run, flat timing, insertion, scan, VT, density and
 floorplan scripts ran on that database; ``pictures/top_routed.png`` shows it
 (``make picture``). The slice's own clock trunk was routed and signed off on the flow of
-``67cc6b1``, and its figures in ``signoff.csv`` were written by ``signoff run --record``.
+``67cc6b1``, and its figures in ``signoff.csv`` were written by ``signoff run --record``;
+``pictures/slice_routed.png`` now shows it (``make picture WIDTH=360``). The placed trials P2, F1,
+T9a to T9k and the routed T9 and T10 have no committed picture; their databases are kept only in
+the build folder.

@@ -7,7 +7,8 @@ if {![info exists ::env(PICTURE_DB)] || ![file readable $::env(PICTURE_DB)]} {
 read_db $::env(PICTURE_DB)
 
 # Draw the cells and signal wires, not the supply mesh
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 640}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} {
     puts "picture: FAIL, no picture written"

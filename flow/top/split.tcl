@@ -1,15 +1,14 @@
-# Top split of the south hubs' shared nets
+# Top split of the south pair bank's nets
 
-# Split each net shared by both south hubs in the top block
+# Split each net shared by slices 1 and 3 in the top block
 #
-# Slices 1 and 3 take the same fill, bound and command words, so one net fed
-# the hubs on both sides of the PLL. Its Steiner tree branched south of the
-# re-rank, and 234 such nets crossed the PLL ring, where nothing may be
-# routed (8,961 of the 19,822 overflow after the tree). Each south hub now
-# gets its own buffer in the top block above its half of the column, so
-# that every branch runs down the re-rank on M7 by itself. The clock, the
-# scan enable, tie nets and the core reset, which starts beside the PLL,
-# are left alone.
+# Each register of the south pair bank drives a pin of slice 1 and one of
+# slice 3, on either side of the PLL. Its shortest tree runs one trunk down
+# the column and branches over the ring, where nothing may be routed
+# (1,400 to 1,700 overflow in the trial routes without this stage). Each
+# such net gets one buffer for each side in the top block, so that every
+# branch runs down its own side by itself. The clock, the scan enable, tie
+# nets and the core reset, which starts beside the PLL, are left alone.
 set split_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set split_groups {
@@ -60,9 +59,10 @@ foreach net [$block getNets] {
 # Rows of buffers along the top block's south edge
 #
 # The hub columns of slices 0 and 2 take the block's edges, so each side's
-# buffers start beside them and run towards the centre, one cell width
-# apart, in as many rows as they need. The centre is left free for the
-# clock trunk's buffer.
+# buffers start beside them and run towards the centre, eight cell widths
+# apart, in as many rows as they need. Packed one width apart, they and the
+# repairs around them filled the rows above the re-rank to 98% (T8). The
+# centre is left free for the clock trunk's buffer.
 set split_south [expr {[$rerank_box yMax] + round(0.27 * $split_dbu)}]
 set split_row [expr {round(0.27 * $split_dbu)}]
 set split_step [expr {8 * [$split_master getWidth]}]

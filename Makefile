@@ -129,3 +129,6 @@ include scripts/xsim/xsim.mk
 
 # Own sign-off scripts: insertion delay, flat timing, SLVT, scan shift, IR split
 include scripts/checks.mk
+
+# Hand-off views of every level for chip integration
+include flow/handoff.mk

@@ -2,10 +2,120 @@
 Flurries-VSC integration
 =========================
 
-Flurries-VSC is delivered as a hard block of 452.736 x 301.86 um, one of eight clusters on the
+Flurries-VSC is delivered as a hard block of 457.92 x 305.37 um, one of eight clusters on the
 accelerator's 256-bit memory interface. It contains its own PLL, so you supply the fabric clock, a
-100 MHz reference, two resets, the PLL's analog supply and the scan controls. The functional interfaces all enter from the north edge,
-where the router abuts.
+100 MHz reference, two resets, the PLL's analog supply, the core supply and the scan controls. The
+functional interfaces all enter from the north edge, where the router abuts. The ports, packets
+and registers are specified in the Flurries-VSC interface document.
+
+The block is not signed off. Every figure below names the run that made it, and the top's figures
+come from its routed layout T11 until the next top run replaces them. Figures that rest on the
+kit's typical-only SRAM views or on an abstract are estimates. The items that you must know
+before you use the block are listed under Open items.
+
+
+Floorplan
+=========
+
+The long edge is north. The four slices sit in the corners, and a centre column 110.592 um wide
+holds the top block at the north, the re-rank in the middle with a channel of 2.592 um on each side,
+and the PLL region at the south. The table gives the lower-left corner of each placed outline, as
+``flow/top/floorplan.tcl`` derives it from the partitions' abstracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Size (um)
+     - Lower left (um)
+     - Orientation
+   * - ``u_slice0``
+     - ``flurries_slice``
+     - 173.664 x 150.93
+     - 0, 154.44
+     - R0, ports face the top block
+   * - ``u_slice1``
+     - ``flurries_slice``
+     - 173.664 x 150.93
+     - 0, 0
+     - MX, ports face the PLL region
+   * - ``u_slice2``
+     - ``flurries_slice``
+     - 173.664 x 150.93
+     - 284.256, 154.44
+     - MY, ports face the top block
+   * - ``u_slice3``
+     - ``flurries_slice``
+     - 173.664 x 150.93
+     - 284.256, 0
+     - R180, ports face the PLL region
+   * - ``u_rerank``
+     - ``flurries_rerank``
+     - 105.408 x 171.45
+     - 176.256, 52.38
+     - R0, data ports north, clock pin south
+   * - ``u_pll``
+     - ``cluster_pll``
+     - 36 x 28
+     - 210.96, 8.0
+     - R0, pins north
+   * - top block
+     -
+     - 110.592 x 81.54
+     - 173.664, 223.83
+     -
+   * - PLL region
+     -
+     - 110.592 x 52.38
+     - 173.664, 0
+     -
+
+The die is 139,834 um\ :sup:`2` (1.4996:1). Its derivation and the footprints are in the
+Flurries-VSC specification, section Floorplan. The rows in the 3.51 um gap between the north and
+south slices are cut back to the centre column, so no cell stands there. The top routes signals up
+to M7 and the partitions up to M6. M8 and M9 carry power.
+
+
+North edge
+==========
+
+The router's pin order is recorded in ``flow/top/north_pins.txt``, one bus or pin a line, west to
+east, bit 0 of each bus furthest west. ``flow/top/pins.tcl`` reads that file, stops on a name that
+is not a port, and places the 547 pins evenly from 174.664 to 283.256 um (0.199 um apart), each on
+the nearest track of its layer, alternating M5 and M7, 0.192 um deep. Any change to the order is
+made in that file alone. ``make top-check`` found the order held on T8. On T11 its record gives
+only the wires in the PLL's keep-out as a failure and does not state the order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Pins
+     - x, about (um)
+   * - 1 (west)
+     - ``s_axis_tdata[0:127]``, ``tkeep[0:15]``, ``tlast``, ``tvalid``, ``tready``
+     - 174.7 to 203.7
+   * - 2
+     - ``m_axis_tdata[0:63]``, ``tkeep[0:7]``, ``tlast``, ``tvalid``, ``tready``
+     - 203.9 to 218.6
+   * - 3
+     - ``clk_fabric``
+     - 218.8
+   * - 4
+     - ``m_axi_arid``, ``araddr``, ``arlen``, ``arsize``, ``arburst``, ``arvalid``, ``arready``
+     - 219.0 to 230.6
+   * - 5 (east)
+     - ``m_axi_rid``, ``rdata[0:255]``, ``rresp``, ``rlast``, ``rvalid``, ``rready``
+     - 230.8 to 283.3
+
+Every north-edge port has 400 ps of input or output delay against ``clk_fabric`` in func, because
+the router abuts (see Port budgets).
+
+The other pins are on the south edge, on M5, 0.48 um apart. ``clk_ref`` is at 201.96 um, 1 um west
+of the PLL's keep-out ring. West of it follow the resets, ``test_mode``, ``scan_en``, the scan
+inputs of chains 0 to 3, 10 and 11 and the scan outputs of chains 0 to 3. The scan ports of chains
+4 to 9 and the scan outputs of chains 10 and 11 start at 255.96 um, east of the ring.
 
 
 Clocks
@@ -32,83 +142,175 @@ Clocks
      - never leaves the block
 
 Every crossing between ``clk_fabric`` and the core clock is inside the block. You need no timing
-relation between ``clk_fabric`` and ``clk_ref``.
+relation between ``clk_fabric`` and ``clk_ref``. The north-edge budgets are taken against the mean
+arrival of ``clk_fabric`` at the top's registers. T11 has no recorded figure for that latency.
+The first routed top of ``runs/top_routing.rst``, before T1, had 103.1 to 364.5 ps.
 
-
-Resets
-======
-
-``fabric_rst_n`` resets the whole block and ``core_rst_n`` the core domain alone. Both are active
-low, can be asserted asynchronously, and are released inside the block through synchronizers.
-``fabric_rst_n`` is the ARESETn of the three north-edge interfaces, so the router's side of them
-must be reset by the same signal. After ``fabric_rst_n`` is released the PLL is powered down, and
-the block waits for a CONFIG packet on its stream input before the core clock starts.
-
-
-North edge
-==========
-
-The router's pin order on the north edge, west to east, is:
+The core clock is a primary clock on ``u_pll/clk_out``. Its setup uncertainty of 30 ps includes the
+PLL's jitter. The insertion delay from ``clk_out`` to every register and SRAM clock pin is at most
+595 ps: 300 ps to the partition clock pins and the top's sinks, 250 ps inside a partition and 45 ps
+of margin. At the slow corner the runs give:
 
 .. list-table::
    :header-rows: 1
 
-   * - Order
-     - Interface
-     - Prefix
-     - Signals
-   * - 1 (west)
-     - AXI4-Stream input, 128 bits
-     - ``s_axis_``
-     - ``tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tready``
-   * - 2
-     - AXI4-Stream output, 64 bits
-     - ``m_axis_``
-     - ``tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tready``
-   * - 3 (east)
-     - AXI4 read manager, 256 bits
-     - ``m_axi_``
-     - ``ar*`` and ``r*`` channels only
+   * - Clock pin
+     - ``clk_out`` to the pin
+     - Pin to latest register
+     - ``clk_out`` to latest register
+   * - ``u_slice0`` to ``u_slice3`` ``clk_core``
+     - about 190 ps (T11, placement estimate after the tree)
+     - 225.7 ps (slice on its own trunk, routed). T11 was built on the slice's first tree, 315.5 ps.
+     - 607.2 ps in ``u_slice2`` (T11, ``make check-insertion``), over the 595 ps limit
+   * - ``u_rerank`` ``clk_core``
+     - not recorded for T11
+     - 249.2 ps (re-rank, routed)
+     - not recorded for T11
+   * - all sinks of the block
+     -
+     -
+     - mean 483.5 ps (T11)
 
-The pins lie within the 105.408 um of north edge above the top block, on M5 and M7. Every north-edge
-port is constrained with 400 ps of input or output delay against ``clk_fabric`` in func, because
-the router abuts.
+The partition figures come from the sign-off layouts of ``runs/partition_routing.rst``, T11's from
+``runs/top_routing.rst``. All are estimates.
+
+
+Resets, start and reconfiguration
+=================================
+
+``fabric_rst_n`` resets the whole block and ``core_rst_n`` the core domain alone. Both are active
+low, can be asserted asynchronously, and are released inside the block through synchronizers. ``fabric_rst_n`` is the ARESETn of the three north-edge interfaces, so you must
+reset the router's side of them with the same signal.
+
+You start the block as follows:
+
+#. Hold both resets low while the supplies, ``clk_ref`` and ``clk_fabric`` come up.
+#. Release ``fabric_rst_n``, and ``core_rst_n`` with it or later. The PLL is powered down and the
+   core clock is stopped.
+#. Send a CONFIG packet with ``power_down`` = 0 and the divider (24'h000803 gives 1.0667 GHz from
+   100 MHz). The block powers the PLL up, waits for ``lock``, opens the core clock gate and holds
+   the core in reset for 8 more cycles. Every other packet waits with ``s_axis_tready`` low until
+   then.
+#. Send the 16 QUERY packets, then BEGIN, the SEGMENT packets and END for each batch.
+
+To change the divider, send another CONFIG at any time. The block closes the gate before it powers
+the PLL down, so the core clock stops without a short pulse, then writes the settings and starts
+again. A CONFIG with ``power_down`` = 1 leaves the clock stopped. The batch under way is lost, so
+you send the queries again and start with BEGIN. A core reset alone has the same effect on the
+batch, while the fabric-side interfaces complete their handshakes. The cycle-level rules are in
+the interface document, sections PLL control and Resets.
 
 
 PLL
 ===
 
-The PLL (``cluster_pll``, 36 x 28 um) is placed mid-south beside the ``clk_ref`` pin. It is a black
-box with a LEF, Liberty views for the SS, TT and FF corners and a simulation model written by the
-project.
+The PLL (``u_pll``, ``cluster_pll``) is placed mid-south, R0, at 210.96, 8.0 um, beside the
+``clk_ref`` pin. Its 8 um keep-out ring spans 202.96 to 254.96 um in x and 0 to 44.0 um in y and
+reaches the south edge. The floorplan stage cuts the rows and places a hard blockage over the ring,
+blocks M1 to M7 over it, and leaves M5 open only in a column above the PLL's pins, which is the way
+in for its signals. The grid stage blocks M7 over the PLL except on the PLL's own straps. You must
+route no chip-level wire over the PLL and its ring.
+
+``VDDA`` and ``VSSA`` reach only the PLL. The grid stage (``flow/top/pdn.tcl``) gives them straps of
+their own over the PLL (M7 every 6.0 um, M8 every 8.0 um, M9 every 12.0 um), joined to the PLL's
+M6 pins, and the core mesh keeps 8 um away from the PLL on every layer. Each M9 strap of ``VDDA``
+and ``VSSA`` is a block pin. Each rail is fed by one dedicated bump, which the IR analysis places
+at the middle M9 strap: ``VDDA`` at 225.96, 22.0 um and ``VSSA`` at 230.76, 22.0 um
+(``scripts/power_sources.tcl`` on T11's grid, written into ``signoff/flurries_top.toml``). You
+connect these pins to those bumps and to nothing else. T11's LVS lists 30 shorts, VDD to VSS among
+them, so the isolation of ``VDDA`` and ``VSSA`` is not yet shown on a clean layout.
+
+
+PLL views
+=========
+
+The project writes the PLL's views for the block. ``views/cluster_pll_views.tcl`` generates the LEF
+and the three Liberty files, and ``models/cluster_pll.sv`` is written by hand. They stand in for the
+clocking team's views and follow the requirements for the PLL's size, pin side, pins and supply.
+Every other value is the project's choice, as the table says.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Requirement
-   * - supply
-     - ``VDDA`` and ``VSSA`` at 0.7 V on two dedicated bumps, joined to no other net
-   * - power
-     - 2.5 mW on ``VDDA``
-   * - keep-out ring
-     - 8 um around the PLL, with no cells and no signal routing
-   * - metal over the PLL and its ring
-     - only the PLL's own ``VDDA`` and ``VSSA`` straps
-   * - IR drop on ``VDDA``
-     - counted in the top's 1.4% share
+   * - View
+     - Contents
+     - Rests on
+   * - LEF (``views/cluster_pll.lef``)
+     - outline 36 x 28 um. 29 signal pins on M5 at the north edge, 0.024 x 0.384 um:
+       ``divider[0]`` to ``divider[23]``, ``bypass``, ``power_down`` and ``lock`` every 0.384 um
+       from x 5.004 to 14.988 um, ``ref_clk`` at 17.004 um and ``clk_out`` at 19.020 um.
+       ``VDDA`` and ``VSSA`` as 12 alternating M6 straps 0.544 um wide across the width, centres
+       2.0 + 2.048 k um. M1 to M4 blocked over the body, M5 outside the pin band, M6 between the
+       straps.
+     - size, pin side and pin list from the requirements. Pin and strap pitches follow the kit's
+       M5 (0.048 um) and M6 (0.064 um) tracks, so the PLL is placed on a multiple of 0.048 um in x.
+       The pin spacing and the strap pattern are the project's.
+   * - Liberty (``views/cluster_pll_ss.lib``, ``_tt``, ``_ff``)
+     - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C. Area 1,008 um\ :sup:`2`, ``VDDA`` and
+       ``VSSA`` as power pins, input capacitance 0.5 fF (1.0 fF on ``ref_clk``), maximum load
+       92.16 fF on ``clk_out`` and 23.04 fF on ``lock``, leakage 200, 50 and 80 nW. No timing
+       arc.
+     - the kit's corner conditions (its fast corner is at 0 C). Capacitances, loads and leakage
+       are the project's values, not a characterisation. The SDC defines the core clock on
+       ``clk_out``, and ``lock`` is asynchronous, so no arc is needed.
+   * - simulation model (``models/cluster_pll.sv``)
+     - measures the reference period and toggles its output every reference period x R / (2 F),
+       with R = ``divider[5:0]`` and F = ``divider[15:6]``. ``lock`` rises 64
+       reference cycles after ``power_down`` falls (1 in bypass). Before lock the output toggles
+       every 0.20 ns. The output is low while powered down and follows ``ref_clk`` in bypass. A
+       divider change while powered up, or a zero R or F, is reported as an error.
+     - divider fields and the asynchronous lock from the requirements. The lock time and the
+       unlocked output are the project's. The unlocked output is faster than any clock pin may
+       see, so a gate that opened before lock would fail the bench. The start sequence waits for
+       ``lock`` however long it takes.
 
-The divider and power-down settings come from CONFIG packets decoded on the fabric clock. The PLL
-``lock`` output is asynchronous and is synchronized inside the block.
+The PLL's 2.5 mW on ``VDDA`` comes from the requirements. It is not in the Liberty. The IR analysis
+adds it to the PLL instance (``signoff/flurries_top.limits.toml``).
 
 
 Power
 =====
 
-The block uses ``VDD`` and ``VSS`` on an M8 and M9 mesh, fed by a regular bump array over the die,
-and ``VDDA`` and ``VSSA`` for the PLL. Signals use M2 to M7 at the top and M2 to M6 inside the
-partitions. M8 and M9 carry only power. The static IR budget of the block is 2% per rail, split
-0.6% to each partition and 1.4% to the top, and it excludes any drop above the block's bumps.
+``VDD`` and ``VSS`` run as a mesh on M8 (horizontal) and M9 (vertical), 1.6 um wide every 43.2 um,
+down through M7 straps to each partition's M6 straps. The M9 straps are the block's ``VDD`` and
+``VSS`` pins. The IR analysis feeds them from bumps in rows 50 um apart (y 25 to 275 um) on every
+M9 strap, with none over the PLL and its ring. The static IR limit is 2% per rail, ``VDDA``
+included, split 0.6% to each partition and 1.4% to the top, and it excludes any drop above the
+block's bumps. The SRAMs are counted at fixed powers (specification, section Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rails
+     - Power on the workload
+     - Static IR drop
+     - Run
+   * - slice (each of 4)
+     - ``VDD``, ``VSS``
+     - 60.6 mW (estimate)
+     - 0.42% / 0.41% against 0.6% (estimate)
+     - power: slice on its own trunk. IR: slice sign-off before its own trunk, whose own run
+       passed its IR check without a recorded figure
+   * - re-rank
+     - ``VDD``, ``VSS``
+     - 40.9 mW (estimate)
+     - 0.32% / 0.13% against 0.6% (estimate)
+     - re-rank sign-off (SIGNOFF PASS)
+   * - top
+     - ``VDD``, ``VSS``
+     - 67.7 mW (estimate)
+     - ``VDD`` 28.1% at the south clock root's buffer, which is cut off from the grid. ``VSS`` not
+       judged, because it is not in one piece.
+     - T11 sign-off, ``runs/signoff.csv``
+   * - PLL
+     - ``VDDA``, ``VSSA``
+     - 2.5 mW (requirement)
+     - 0.62% / 0.27% against 1.4% (estimate)
+     - T11, IR run after the feed points were written again
+
+The partition figures come from ``runs/partition_routing.rst`` and T11's from
+``runs/top_routing.rst``. No figure yet gives the drop of the two levels together.
 
 
 Test
@@ -136,69 +338,110 @@ Test
 
 ``test_mode`` bypasses the PLL and makes the start gate transparent, so capture and shift work
 with the PLL powered down and unlocked. Shift runs at 100 MHz. The block has 12 chains
-(``scan_in[11:0]``, ``scan_out[11:0]``), two for each slice, two for the re-rank, one for the top's
-core domain and one for its fabric domain. The chain outputs read 0 until scan insertion.
+(``scan_in[11:0]``, ``scan_out[11:0]``): two for each slice, two for the re-rank, one for the top's
+core domain and one for its fabric domain (chain 11, on ``clk_fabric``). On T11 all 12 shift
+through 27,021 flops (``make check-scan``).
 
 
 Port budgets
 ============
 
-The budgets of the block's ports against their clocks are filled in from the first top-level
-floorplan.
+Every partition port is registered on both sides, so its budget splits one core period between
+the top and the partition. The delays are set against the mean arrival of ``clk_core`` at the
+partition's registers, with a ``BUFx4_ASAP7_75t_R`` driving every input and ``clk_core`` and 4 fF on
+every output. ``rst_n`` is timed as data. The same delays apply in capture and shift, well inside
+the 10 ns period.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Input delay used inside (ps)
-     - Output delay left outside (ps)
-     - Pin load and drive
-   * - ``s_axis_``
-     - to be filled from the first top-level floorplan
-     - to be filled from the first top-level floorplan
-     - to be filled from the first top-level floorplan
-   * - ``m_axis_``
-     - to be filled from the first top-level floorplan
-     - to be filled from the first top-level floorplan
-     - to be filled from the first top-level floorplan
-   * - ``m_axi_``
-     - to be filled from the first top-level floorplan
-     - to be filled from the first top-level floorplan
-     - to be filled from the first top-level floorplan
-   * - ``clk_ref``, ``clk_fabric``
-     - to be filled from the first top-level floorplan
-     - to be filled from the first top-level floorplan
-     - to be filled from the first top-level floorplan
-   * - resets and test
-     - to be filled from the first top-level floorplan
-     - to be filled from the first top-level floorplan
-     - to be filled from the first top-level floorplan
+   * - Level and ports
+     - Input delay, max / min (ps)
+     - Output delay, max / min (ps)
+     - Left inside (ps)
+     - Basis
+   * - slice: ``rst_n``, ``fill_*``, ``bound_*``, ``cand_credit``, ``cmd_*``, ``scan_in``, all
+       outputs
+     - 500 / 0
+     - 500 / 0
+     - 937.5 - 500 - 30 = 407
+     - the top's longest leg runs about 300 um to slices 1 and 3 across the re-rank, about 270 ps
+   * - re-rank: ``rst_n``, ``cand_valid``, ``cand_data``, ``vec_*``, ``qload_*``,
+       ``result_ready``, ``cmd_*``, ``scan_in``, all outputs
+     - 400 / 0
+     - 400 / 0
+     - 937.5 - 400 - 30 = 507
+     - the top's leg is at most about 130 um, about 190 ps
+   * - top, north edge: ``s_axis_*``, ``m_axis_*``, ``m_axi_*``, against ``clk_fabric``
+     - 400 / 0
+     - 400 / 0
+     - 1,000 - 400 - 30 = 570
+     - the router abuts
+   * - top, scan ports: ``[10:0]`` against the core clock, ``[11]`` against ``clk_fabric``
+     - 400 / 0
+     - 400 / 0
+     -
+     -
+
+The reset ports carry no input delay and are bounded at 937.5 ps to their synchronizers. The
+partition budgets are in ``constraints/flurries_slice.sdc`` and ``constraints/flurries_rerank.sdc``,
+the top's in ``constraints/flurries_top.sdc``. Flat timing of T11 misses 4 port budgets at SS
+(``make check-flat LEVEL=top``).
 
 
-Deliverables
-============
+Hand-off views
+==============
+
+``make handoff`` writes the views that the chip needs under ``build/handoff/LEVEL/`` for each level
+(``slice``, ``rerank``, ``top``). The top's GDS contains the partitions, and the flat timing of the
+chip needs the views of all three levels. Because the block is not signed off, the views come from
+the best routed database of each level, which is T11 for the top.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Levels
-     - Notes
+   * - View
+     - File in ``build/handoff/LEVEL/``
    * - GDS
-     - top, slice, re-rank
-     - the top's GDS contains the partitions
-   * - LEF
-     - top, slice, re-rank, PLL
-     - abstract views
-   * - Liberty
-     - top, slice, re-rank
-     - one for each sign-off corner, with the PLL's views for SS, TT and FF
-   * - netlist
-     - top, slice, re-rank
-     - after scan insertion and the final ECO
-   * - SPEF
-     - top, slice, re-rank
-     - one for each extraction corner
-   * - SDC
-     - top, slice, re-rank
-     - one for each mode (func, capture, shift)
+     - ``flurries_LEVEL.gds``, with no layout inside the SRAM and PLL cells, which the kit and the
+       PLL do not provide
+   * - LEF abstract
+     - ``flurries_LEVEL.lef``
+   * - Liberty at SS, TT and FF
+     - ``flurries_LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - netlist without and with the physical cells (fill, taps)
+     - ``flurries_LEVEL.v``, ``flurries_LEVEL_physical.v``
+   * - SPEF for each extraction corner
+     - ``flurries_LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+   * - SDC for each mode
+     - ``flurries_LEVEL_func.sdc``, ``_capture.sdc``, ``_shift.sdc``
+   * - manifest
+     - ``MANIFEST.csv``, each view with its source, the command that wrote it and the commit
+
+The PLL's LEF, Liberty and simulation model are in ``views/`` and ``models/``.
+
+
+Open items
+==========
+
+These come from the README, section Open, and from ``signoff/pending``. Figures are from T11 and its
+sign-off run unless named otherwise.
+
+* The top ends SIGNOFF FAIL with 20 checks passed. Its detailed route ends with 549 violations,
+  487 of them M6 shorts at the slices' ports, mostly at slices 2 and 3. DRC finds 591 markers in
+  12 rules of the kit's deck, and LVS 30 shorts and one ``VSS`` open.
+* 468 ``VSS`` pins and shapes are cut off from the grid, at row ends beside the ring and the slice
+  gaps. The top's ``VDD`` drop (28.1%) and ``VSS`` drop are therefore not yet figures of the grid.
+* Setup misses by 50.3 ps at SS (184 of 13,449 endpoints) on the candidate link and fill paths, and
+  ``scan_out[5]`` misses its output budget by 28.2 ps. Flat timing misses by 75.3 ps in func at SS
+  with 4 port budget misses. No ECO stage was run on T11.
+* T11 was built on the slice of the first pass. The slice now signs off on its own clock trunk,
+  about 94 ps faster, and the top's tree and views must be built again on it. Until then the
+  insertion delay (607.2 ps in ``u_slice2``) misses 595 ps.
+* Clocks: the port skew at ``u_hub1.cand_word`` is 80.8 ps against 46.9 ps, and one ``u_hub3``
+  clock pin has 114.0 ps of slew at TT.
+* Electrical slew misses (429 to 492 pins) lie on nets that the remaining route violations break.
+  ``clk_ref`` meets the clock mux with no buffer.
+* Three signal nets and the PLL's ``lock`` and ``power_down`` nets have wires in the PLL's keep-out
+  ring (``make top-check``).
+* The placed density misses by one bin (80.8%) in the rows above the re-rank.

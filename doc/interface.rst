@@ -90,21 +90,59 @@ Ports
    * - ``scan_in``
      - in
      - 12
-     - ``clk_ref``
+     - ``clk_ref`` (``[10:0]``), ``clk_fabric`` (``[11]``)
      - scan chains
    * - ``scan_out``
      - out
      - 12
-     - ``clk_ref``
-     - scan chains, tied to 0 until scan insertion
+     - ``clk_ref`` (``[10:0]``), ``clk_fabric`` (``[11]``)
+     - scan chains, 0 in the RTL and driven after scan insertion
 
-Some fields are fixed. ``m_axi_arid`` is always 0, ``m_axi_arsize`` is always 3'd5 (32 bytes) and
-``m_axi_arburst`` is always 2'b01 (INCR). ``m_axis_tkeep`` is always 8'hFF. The cluster ignores
-``s_axis_tkeep``, ``m_axi_rid`` and ``m_axi_rlast``, so every input beat must have ``tkeep`` all
-ones, and read data must return in issue order.
+Some fields are fixed. ``m_axi_arid`` is always 0, ``m_axi_arsize`` is always 3'd5 (32 bytes),
+``m_axi_arburst`` is always 2'b01 (INCR) and ``m_axi_arlen[7]`` is always 0, because no burst is
+longer than 128 beats. ``m_axis_tkeep`` is always 8'hFF. The cluster ignores ``s_axis_tkeep``,
+``m_axi_rid`` and ``m_axi_rlast``, so every input beat must have ``tkeep`` all ones, and read data
+must return in issue order.
 
 The scan chains are assigned as follows: ``[1:0]`` slice 0, ``[3:2]`` slice 1, ``[5:4]`` slice 2,
 ``[7:6]`` slice 3, ``[9:8]`` re-rank, ``[10]`` top core domain, ``[11]`` top fabric domain.
+
+
+Port timing
+===========
+
+Every north-edge signal is sampled and driven on the rising edge of ``clk_fabric``. The outputs
+come from registers. ``s_axis_tready``, ``m_axis_tvalid``, ``m_axi_arvalid`` and ``m_axi_rready``
+are also forced low by the reset synchronizers as soon as ``fabric_rst_n`` falls, and
+``s_axis_tready`` for beats bound for the core as soon as ``core_rst_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Relation
+   * - ``s_axis``
+     - ``s_axis_tready`` rises only after the cluster has seen the type of a waiting header, so a
+       header is taken at the earliest in the second cycle in which it is offered, and
+       ``tready`` is low in the cycle after every ``tlast``. Body beats are taken one a cycle while
+       the input crossing has room. Back-to-back single-beat packets are therefore taken at most
+       one every two cycles.
+   * - ``m_axis``
+     - One beat a cycle while ``m_axis_tready`` is high. ``m_axis_tvalid`` can fall between the
+       beats of a packet, because the list entries leave the re-rank at one every two core
+       cycles.
+   * - ``m_axi`` read address
+     - ``m_axi_arvalid`` is low for at least one cycle after every address handshake. Address and
+       length hold until ``m_axi_arready``. Bursts are 128 beats (codes), 64 beats (factors) or 32
+       beats (vectors) and never cross a 4 KB boundary. At most 8 bursts are outstanding, counted
+       from the request to the last beat that the core takes.
+   * - ``m_axi`` read data
+     - Each burst must return exactly ``arlen`` + 1 beats, in issue order, one burst after
+       the other. Beats may come with any latency and with idle cycles between them.
+       ``m_axi_rready`` is high while the read-data crossing has room for every beat that may
+       still be on its way. The core takes one beat a core cycle, so ``rready`` stays high while
+       the core clock is faster than ``clk_fabric``. While ``core_ready`` is 0, ``rready`` is high
+       only to drain bursts already issued.
 
 
 A batch
@@ -222,9 +260,8 @@ B + 0x20000 (``arlen`` = 63). That is 1,088 beats. The code and vector addresses
 are never read. A vector fetch is one burst of 32 beats (``arlen`` = 31). No burst crosses a 4 KB
 boundary.
 
-The read manager loads a request only into an empty address register, so ``m_axi_arvalid`` is low
-for at least one cycle after each address handshake. Every burst is at least 32 beats long, so
-this costs no read bandwidth.
+The idle address cycle after each handshake (see Port timing) costs no read bandwidth, because
+every burst is at least 32 beats long.
 
 A beat with ``rresp`` other than OKAY is a read error. On a reload it sets the reload-error bit of
 every list entry of that segment and bit ``[20]`` of the result header. On a vector fetch the
@@ -315,50 +352,147 @@ Passes take parity 0, 1, 0, and so on from BEGIN. The parity wait of SEGMENT con
 two places back, whose candidates may still be queued.
 
 
-Ordering rules
+Meeting points
 ==============
 
-Where two requests can meet on one address or resource, the outcome is as follows.
+Where two requests can meet on one address or resource, the outcome is as follows. The last
+column names the bench run (``+test`` of ``tb/flurries_tb.sv``) in which the case occurs and its
+outcome is checked. Every run checks exact result lists and the protocol of all three interfaces.
+Where no run reaches a case, the column says "not run" and the outcome follows from the RTL alone.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 48 22
 
    * - Case
      - Outcome
-   * - QUERY arrives during a pass
-     - waits until the pass and its candidates have finished, then replaces that query
-   * - QUERY for a query number already loaded
-     - replaces it for every later pass of the batch
-   * - CONFIG arrives while the core clock runs
-     - resets the core domain, so the batch is lost (lists and bounds). Packets already taken
-       into the input crossing are discarded, because CONFIG is decoded ahead of it.
-   * - two candidates of one query with equal distances
-     - ordered by segment, then by index
-   * - a candidate equal to a listed entry in distance, segment and index
-     - inserted as another entry after the equal ones already listed, which happens only when a
-       segment number is scanned twice in a batch
-   * - a candidate whose distance equals the k-th distance
-     - forwarded by the filter (the compare is LB <= k-th) and inserted when it sorts ahead of
-       entry 15 by segment and index
+     - Bench run
+   * - stream-input crossing full (64 beats)
+     - ``s_axis_tready`` stays low for beats bound for the core until an entry is read. No beat
+       is lost.
+     - ``ties`` (a header waits at the full crossing), ``stalls``
+   * - CONFIG header at the port while the stream-input crossing is full
+     - taken, because CONFIG is decoded ahead of the crossing
+     - not run
+   * - stream-input crossing empty
+     - the core waits. A beat written into the empty crossing reaches the core at least three
+       core cycles later.
+     - ``workload``, ``stalls`` (input gaps)
+   * - read-address crossing full (4 requests)
+     - the core's next request waits in its address register. No request is lost.
+     - ``workload``, ``core_reset`` (``arready`` held)
+   * - read-data crossing full (128 beats)
+     - ``m_axi_rready`` falls early enough for every beat in flight. It happens only while the
+       core clock is slower than ``clk_fabric`` (bypass register set).
+     - not run
+   * - read-data crossing empty
+     - the core waits for the next beat of the oldest burst
+     - ``stalls`` (latency of 24 and 60 cycles, data gaps)
+   * - stream-output crossing full (8 beats)
+     - the result beats wait and the re-rank's readout pauses. No beat is lost.
+     - ``stalls``, ``core_reset``
+   * - stream-output crossing empty within a packet
+     - ``m_axis_tvalid`` is low until the next beat
+     - ``workload``
+   * - read IDs
+     - every read has ID 0, so data must return in issue order and bursts cannot interleave.
+       ``m_axi_rid`` is not read.
+     - every run (read checker on ``arid``, ``arsize``, ``arburst`` and 4 KB)
+   * - beat order within a burst
+     - beats are counted from ``arlen``, ``m_axi_rlast`` is not read. A burst with a wrong beat
+       count shifts every later beat to the wrong destination.
+     - every run with correct counts. A wrong count is not run.
+   * - reload and vector fetch requests at once
+     - the reload burst is issued first. Vector fetches issued before a reload return before it.
+     - ``workload``, ``flood``, ``stalls``
+   * - a ninth burst while 8 are outstanding
+     - waits until the core has taken the last beat of the oldest
+     - ``workload``, ``stalls``
    * - candidates of several slices in one cycle
-     - taken round robin. The order is free, because the lists do not depend on it.
-   * - a bound update and a filter compare of the same query
-     - every filter uses the new bound from 4 cycles after the re-rank's k-th register changes
+     - taken round robin, one a cycle, starting at slice 0 after reset. The order is free,
+       because the lists do not depend on it.
+     - ``workload``, ``flood``, ``stalls``
    * - a candidate whose LB is above the top's current k-th distance
      - dropped as stale and counted in beat 258
-   * - vector beats and reload beats on the read channel
-     - share it in issue order. Reload bursts are issued ahead of waiting vector fetches, and
-       fetches issued before a reload return first.
-   * - a vector fetch with a read error
-     - all 32 beats are still passed to the re-rank. The candidate is not inserted and does not
-       move the bound.
-   * - result packet held by ``m_axis_tready``
-     - later packets wait, and the stream input stops once the crossing is full
+     - ``workload``
+   * - a bound update and a filter compare of the same query
+     - every filter uses the new bound from 4 cycles after the re-rank's k-th register changes
+     - every run, timed by the bound loop monitor of ``tb/port_checks.sh``
+   * - QUERY arrives during a pass
+     - waits until the pass and its candidates have finished, then replaces that query
+     - ``ties``
+   * - QUERY for a query number already loaded
+     - replaces it for every later pass of the batch
+     - ``core_reset``, ``reset_phases``, ``reconfig``
+   * - SEGMENT arrives during a pass
+     - waits until the scan has ended and no candidate of its parity is left, then reloads
+     - ``flood``, ``stalls`` (the wait is counted by the parity monitor)
+   * - CONFIG arrives during a pass
+     - stops the clock and resets the core domain, so the batch is lost. A result packet under way
+       ends with the abort beat. Packets already in the input crossing are discarded.
+     - ``reconfig``
+   * - CONFIG while the start sequence closes or opens the gate
+     - waits with ``s_axis_tready`` low
+     - not run
+   * - CONFIG with ``power_down`` = 1 while the core runs
+     - stops the clock. Every later packet other than CONFIG waits.
+     - not run
+   * - CONFIG behind packets already taken into the input crossing
+     - overtakes them. Those packets are lost with the core reset that the CONFIG causes.
+     - not run
    * - CONFIG behind a packet that waits at the port
      - waits too, because packets are taken in order
-   * - CONFIG behind packets already taken into the input crossing
-     - overtakes them, because CONFIG is decoded before the crossing. Those packets are lost with
-       the core reset that the CONFIG causes.
+     - not run
+   * - result packet held by ``m_axis_tready``
+     - later packets wait, and the stream input stops once the crossing is full
+     - ``stalls``
+   * - ``fabric_rst_n`` with packets, bursts or result beats under way
+     - every handshake at the ports falls at once and the PLL powers down. Outstanding bursts are
+       lost on both sides, since the router is reset by the same signal.
+     - ``fabric_reset`` (4 bursts outstanding), ``reset_phases``, ``powerup``
+   * - a packet offered in the first cycle after ``fabric_rst_n`` rises
+     - held until the port leaves reset. A CONFIG is then taken and every other packet waits for
+       ``core_ready``.
+     - ``fabric_reset``, ``reset_phases``, ``powerup``
+   * - ``core_rst_n`` in the middle of an incoming packet
+     - the rest of the packet is taken and dropped up to its ``tlast``, and the packets in the
+       input crossing are discarded
+     - ``core_reset`` (after 40 beats of a QUERY)
+   * - ``core_rst_n`` with a read request waiting for ``arready``, or bursts in flight
+     - the request completes, and every beat of the issued bursts is taken and discarded
+     - ``core_reset``, ``reset_phases``
+   * - ``core_rst_n`` during a result packet
+     - the packet ends with the abort beat once the beat on the port is taken
+     - ``core_reset`` (stalled after 100 beats)
+   * - a packet other than CONFIG offered during a core reset or in the first cycle after it
+     - waits with ``s_axis_tready`` low until ``core_ready`` is set
+     - ``core_reset``, ``reset_phases``, ``powerup``
+   * - CONFIG during a core reset
+     - taken. The sequence runs, and the core leaves reset once ``core_rst_n`` is high and the
+       clock runs.
+     - not run
+   * - two candidates of one query with equal distances
+     - ordered by segment, then by index
+     - ``ties``
+   * - a candidate whose distance equals the k-th distance
+     - forwarded by the filter (the compare is LB <= k-th) and inserted when it sorts ahead of
+       entry 15 by segment and index, else dropped at the probe of entry 15
+     - ``ties`` (segment 3a2), ``flood`` (margin batch)
+   * - a candidate equal to a listed entry in distance, segment and index
+     - inserted after the equal entries, which happens only when a segment number is scanned
+       twice in a batch
+     - not run
+   * - read error (``rresp`` not OKAY) on a beat in the middle of a reload burst
+     - the burst goes on and the beat is written as received. Every list entry of the segment
+       gets the reload-error bit, and result beat 0 gets bit ``[20]``.
+     - ``errors`` (beat 77 of a code burst)
+   * - read error on a beat in the middle or at the end of a vector fetch
+     - all 32 beats still go to the re-rank. The candidate is not inserted, does not move the
+       bound and is counted in beat 257 ``[63:48]``.
+     - ``errors`` (beats 13 and 31)
+   * - read error on a factor beat, or an EXOKAY or DECERR response
+     - as for a code beat. Every response other than OKAY is an error.
+     - not run (the bench answers SLVERR on code and vector beats)
 
 After any core reset or clock stop you must send the 16 QUERY packets again and start a new batch
 with BEGIN.
@@ -393,9 +527,10 @@ writes them, and the divider and bypass change only while ``power_down`` is 1.
 
 The output frequency is f\ :sub:`ref` x F / R. The default gives 1.0667 GHz from 100 MHz
 (R = 3, F = 32), which is the frequency the cluster is timed for. The PLL's bypass pin is
-``test_mode`` OR the bypass register. ``lock`` is 0 while ``power_down`` is 1. It rises 64
-reference cycles after ``power_down`` falls, or after 1 cycle in bypass. Until lock the PLL output
-is unusable, so the start gate stays closed.
+``test_mode`` OR the bypass register. ``lock`` is 0 while ``power_down`` is 1. In the simulation
+model it rises 64 reference cycles after ``power_down`` falls, or after 1 cycle in bypass. The
+sequence below waits for ``lock`` however long it takes. Until lock the PLL output is unusable, so
+the start gate stays closed.
 
 A CONFIG packet runs this sequence:
 
@@ -413,8 +548,10 @@ A CONFIG packet runs this sequence:
 
 The gate synchronizer and the core's report are cleared asynchronously while ``power_down`` is 1
 or ``lock`` is 0, and the report also whenever the gate is asked to close. A loss of lock
-therefore acts as a clock stop. A CONFIG that arrives during steps 1 and 2 waits with
-``s_axis_tready`` low. One that arrives later starts the sequence again from step 1.
+therefore acts as a clock stop. A CONFIG is taken while the clock is stopped, while the sequence
+waits for lock (step 4) and while the core runs, and it starts the sequence again from step 1.
+During steps 1, 2 and 5, and in the cycle that clears ``power_down``, a CONFIG waits with
+``s_axis_tready`` low.
 
 
 Resets

@@ -661,6 +661,111 @@ The stage itself repeats: the finishing stage of T11 was run three times on the 
 clashing names, which also stopped Yosys and Verilator on that netlist, remain the likely cause
 rather than a shown one.
 
+Routes T12 to T15: the slice's trunk, the grid and the slices' M7
+-----------------------------------------------------------------
+
+This pass rebuilt every level from its committed flow on a new machine. The slice (four threads)
+and the re-rank (six) were routed again and signed off in this checkout (SIGNOFF PASS, 27 checks
+each). The slice repeated its recorded figures exactly (+65.8 / +13.8 ps). The re-rank, last
+routed on the flow of ``c59f036``, came out at +58.3 / +12.3 ps against +55.9 / +12.4 ps, with
+11 um more wire. The top then ran on the slice's new views (its own clock trunk). Every top run
+was at eight threads on the RTL of ``6f88add``.
+
+Before the first top run, a trial placement on the partitions' placed views was checked with
+OpenROAD's ``check_power_grid``. It found the two causes of T11's grid misses::
+
+    violation type: Unconnected shape
+        srcs: net:VSS
+        bbox = (175.7160, -0.0090) - (202.9320, 0.0090) on Layer M1
+    [WARNING PSM-0039] Unconnected instance u_clocking.u_start_gate.u_icg/VDD at location (227.664um, 44.010um).
+
+The bottom row of the column has its VSS rail on the die's edge, where the grid places no via, and
+the first row above the PLL ring has its rail 10 nm from the ring, where the grid drops the vias
+from the M5 straps. The start gate and the south clock root stood in that row. The floorplan now
+cuts one more row above the ring and cuts the bottom row back to the slices
+(``flow/top/floorplan.tcl``), and both nets were then connected. Sign-off's grid check passed on
+T13 and T15.
+
+T12 took the top through global route. Placed setup was +3.8 ps, +0.6 / +15.0 ps after the tree,
+and global route ended at +0.1 / +15.1 ps with an overflow of 264, 249 of it on M6. Of the 357
+congestion markers, 330 lay at x 283 to 290 um, just inside the east slices. The guides showed why::
+
+    guide M7 287.28 234.84 287.85 241.11
+    guide M6 287.28 234.84 288.42 235.41
+    guide M7 287.85 66.12 288.42 235.41
+
+The router sent the south pair bank's east branches down M7 over the slices' edge, where nothing
+else runs, and turned them on M6 inside the slice's blockage. T12 was stopped in its first detailed
+pass. T13 took M7 over the slices out of the global route (a region adjustment): overflow 0,
++1.1 / +15.1 ps, and the detailed route went from 10,907 violations to 65 in its seven passes,
+against 549 for T11. Of the 65, 25 were M6 and M4 shorts at slice 0's and slice 2's ports, where
+the detailed router still ran a wire on M7 0.26 um inside slice 0 and dropped a via into its
+blockage, 16 were M5 end-of-line and spacing markers between north-edge pins and VSS straps, 15
+were non-rectangular shapes at the vias of the clock trunk (twice the width on M4 to M6), and the
+rest lay in one group of cells in the top block.
+
+T13's sign-off run (SIGNOFF FAIL, 20 passed) showed further causes:
+
+* One TIEHI cell drove 416 pins (the reset synchronizers' set pins among them), and sign-off read
+  20.8 ns of slew there. The top's flow had no ``repair_tie_fanout``.
+* ``test_mode`` reaches both hub banks with no repair, at 0.78 ns of slew, because its case value
+  keeps the resizer off the net.
+* Static IR read 27.3% on VDD at a read-data crossing SRAM, which one or two core M5 straps fed.
+
+T15 carries every fix: M7 over each slice blocked between the top's straps, so that neither router
+can use it (``flow/top/fastroute.tcl``); ports stepped 0.1 um clear of the supply straps
+(``PORT_STRAP_CLEARANCE``); the trunk twice as wide on M7 only; a tie cell for every tie load
+(``flow/top/place.tcl``); M5 straps every 1.08 um over each crossing SRAM with no halo
+(``flow/top/pdn.tcl``); and a buffer at the ``clk_ref`` pin (``flow/top/cts.tcl``). T14 (the first
+three of these, from the clock tree) was stopped during its clock tree stage once the tie and SRAM
+causes were known, and decided nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T11
+     - T12
+     - T13
+     - T15
+   * - placed setup
+     - +22.5 ps
+     - +3.8 ps
+     - +3.8 ps
+     - +71.2 ps
+   * - setup / hold after the tree
+     - +0.1 / +15.0 ps
+     - +0.6 / +15.0 ps
+     - +0.6 / +15.0 ps
+     - +2.7 / +4.0 ps
+   * - global route overflow
+     - 321
+     - 264
+     - 0
+     - 0
+   * - setup / hold after global route
+     - +7.6 / +15.0 ps
+     - +0.1 / +15.1 ps
+     - +1.1 / +15.1 ps
+     - +1.3 / +15.1 ps
+   * - detailed route violations, first pass and seventh
+     - 11,679 and 549
+     - stopped
+     - 10,907 and 65
+     - 9,958 and 4
+   * - final setup / hold, extracted (flow report)
+     - -50.3 / +10.3 ps
+     -
+     - -118.3 / +12.7 ps
+     - -222.1 / +1.0 ps
+
+T15's four remaining violations are at two ports of slice 2 that lie on adjacent M6 tracks one
+strap away from the top corner (``bound_score[6]`` and ``[11]``). Its setup got worse after
+extraction. The worst path runs from ``u_hub0`` in the top block down the west channel to gates of
+the candidate logic that the placer put in the PLL region and back up: two nets of 178 um each on
+M3 in the channel, 297 and 262 ps. With M7 over the slices closed, these vertical nets took the
+channel's lower layers, which the estimate on M5 does not see.
+
 Not done
 --------
 

@@ -2,6 +2,9 @@
 
 set ::clock_tree_built 1
 set input 5_2_route.odb
+if {[info exists ::env(FINISH_INPUT)]} {
+    set input $::env(FINISH_INPUT)
+}
 source flow/common/open.tcl
 
 # Apply the ECO stage's swaps

@@ -85,6 +85,13 @@ export DETAIL_PLACE_MAX_DISPLACEMENT = 1000 400
 export GLOBAL_ROUTE_ALLOW_CONGESTION = 1
 export DETAILED_ROUTE_END_ITERATION = 6
 
+# Ports keep clear of the supply straps
+#
+# North-edge pins on M5 one spacing from a VSS strap broke the M5 end-of-line
+# rules in T13 (16 of its 65 router violations), so the ports are stepped
+# 0.1 um clear of every strap.
+export PORT_STRAP_CLEARANCE = 0.1
+
 # Finishing
 #
 # The SRAM views and the PLL have no layout, so they stay empty cells.

@@ -9,6 +9,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer M5
 
+# Buffer the reference clock at its pin
+#
+# buffer_ports leaves clock inputs alone, so clk_ref reached the PLL and the
+# test clock mux straight from the pin. It gets a buffer one row above the
+# pin, which the legalization at the end of this stage moves into a row.
+set ref_bterm [$block findBTerm clk_ref]
+set ref_box [[lindex [$ref_bterm getBPins] 0] getBBox]
+set ref_dbu [$block getDbUnitsPerMicron]
+set ref_x [expr {([$ref_box xMin] + [$ref_box xMax]) / 2.0 / $ref_dbu}]
+set ref_y [expr {[$ref_box yMax] / double($ref_dbu) + 0.27}]
+insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets [[$ref_bterm getNet] getName]] \
+    -location [list $ref_x $ref_y] -buffer_name clkref_port -net_name clk_ref_buffered
+puts [format "cts: clk_ref buffered by clkref_port at %.3f %.3f" $ref_x $ref_y]
+
 # Record each register's clock domain
 #
 # Before the tree every register hangs on its domain's root net: the start
@@ -124,8 +138,9 @@ foreach entry $partition_pins {
 # Route the trunk wide
 #
 # The trunk runs 171 um over the re-rank without a repeater, so it gets
-# twice the width and spacing.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# twice the width on M7 and twice the spacing. Twice the width on M4 to M6
+# as well left non-rectangular shapes at the trunk's vias (RectOnly, T13).
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M7 *2}
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 
 # Build the trees below the taps and on the fabric clock

@@ -8,3 +8,61 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 # pins, so the quarter of its tracks that the platform keeps for pin access
 # was capacity lost where the nets of slices 1 and 3 cross the re-rank.
 set_global_routing_layer_adjustment M7 0.1
+
+# Keep the top's wires off the slices
+#
+# M7 over a slice is free of the slice's own wires, but a net that runs there
+# has to turn on M6, where the slice's blockage leaves no track. The global
+# router sent the south pair bank's branches down the east slices' edges that
+# way, and 487 of T11's 549 detailed routing violations were M6 shorts there.
+# A region adjustment kept the global routes off (T13), but the detailed
+# router still ran wires on M7 just inside a slice and dropped vias into its
+# blockage. M7 over each slice is therefore blocked between the top's straps,
+# so those nets cross on M7 over the re-rank and turn in the channels and the
+# PLL region. The ECO stage sources this file again, so a slice that already
+# has its blockage is left as it is.
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+set strap_margin [expr {round(0.064 * [$block getDbUnitsPerMicron])}]
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox getTechLayer] eq $m7 && ![$sbox isVia]} {
+                lappend straps [list [expr {[$sbox xMin] - $strap_margin}] [expr {[$sbox xMax] + $strap_margin}]]
+            }
+        }
+    }
+}
+set straps [lsort -integer -index 0 $straps]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "flurries_slice"} continue
+    set box [$inst getBBox]
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+        set obstruction_box [$obstruction getBBox]
+        if {[$obstruction_box getTechLayer] eq $m7 && [$obstruction_box yMin] == [$box yMin] &&
+            [$obstruction_box xMin] >= [$box xMin] && [$obstruction_box xMax] <= [$box xMax]} {
+            set blocked 1
+        }
+    }
+    if {$blocked} continue
+
+    # block the columns between straps
+    set x [$box xMin]
+    set count 0
+    foreach strap $straps {
+        lassign $strap west east
+        if {$east <= [$box xMin] || $west >= [$box xMax]} continue
+        if {$west > $x} {
+            odb::dbObstruction_create $block $m7 $x [$box yMin] $west [$box yMax]
+            incr count
+        }
+        set x [expr {max($x, $east)}]
+    }
+    if {$x < [$box xMax]} {
+        odb::dbObstruction_create $block $m7 $x [$box yMin] [$box xMax] [$box yMax]
+        incr count
+    }
+    puts "fastroute: M7 over [$inst getName] blocked in $count columns between the straps"
+}

@@ -275,36 +275,57 @@ place_pair [dict get $read_rams 2] [dict get $read_rams 3] [expr {$read_middle +
 #
 # Rows are cut over the PLL and its ring, so that no cell, tap or rail lies
 # there, and a hard blockage covers the same box for the placer.
+proc cut_rows {west south east north} {
+    global block
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $south || [$box yMin] >= $north} continue
+        if {[$box xMax] <= $west || [$box xMin] >= $east} continue
+        set site [$row getSite]
+        set site_step [$row getSpacing]
+        set orientation [$row getOrient]
+        set row_name [$row getName]
+        set row_west [$box xMin]
+        set row_east [$box xMax]
+        set row_y [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($west - $row_west) / $site_step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${row_name}_west $site $row_west $row_y $orientation HORIZONTAL $west_sites $site_step
+        }
+        set east_start [expr {$row_west + $site_step * int(ceil(($east - $row_west) / double($site_step)))}]
+        set east_sites [expr {($row_east - $east_start) / $site_step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${row_name}_east $site $east_start $row_y $orientation HORIZONTAL $east_sites $site_step
+        }
+        incr cut
+    }
+    return $cut
+}
 lassign $keepout keep_west keep_south keep_east keep_north
 set keep_box [list [expr {round($keep_west * $dbu)}] [expr {round($keep_south * $dbu)}] \
     [expr {round($keep_east * $dbu)}] [expr {round($keep_north * $dbu)}]]
 lassign $keep_box box_west box_south box_east box_north
-set cut 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $box_south || [$box yMin] >= $box_north} continue
-    if {[$box xMax] <= $box_west || [$box xMin] >= $box_east} continue
-    set site [$row getSite]
-    set site_step [$row getSpacing]
-    set orientation [$row getOrient]
-    set row_name [$row getName]
-    set row_west [$box xMin]
-    set row_east [$box xMax]
-    set row_y [$box yMin]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($box_west - $row_west) / $site_step}]
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${row_name}_west $site $row_west $row_y $orientation HORIZONTAL $west_sites $site_step
-    }
-    set east_start [expr {$row_west + $site_step * int(ceil(($box_east - $row_west) / double($site_step)))}]
-    set east_sites [expr {($row_east - $east_start) / $site_step}]
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${row_name}_east $site $east_start $row_y $orientation HORIZONTAL $east_sites $site_step
-    }
-    incr cut
-}
+
+# Cut one row more above the ring
+#
+# The first row above the ring has its rail 10 nm from the ring's edge, and
+# the grid drops the vias from the M5 straps there because they would reach
+# into the ring. In T11 that row held the start gate and the south clock
+# root, both cut off from VDD.
+set row_dbu [expr {round($row_height * $dbu)}]
+set cut [cut_rows $box_west $box_south $box_east [expr {$box_north + $row_dbu}]]
 odb::dbBlockage_create $block {*}$keep_box
 puts "floorplan: $cut rows cut around the PLL"
+
+# Drop the bottom row in the column
+#
+# Its VSS rail lies on the die's south edge, where the grid places no via to
+# the M5 straps, and T11 had 468 VSS pins cut off there. Under the slices the
+# row stays, as nothing is placed there.
+set cut [cut_rows [expr {round($column_west * $dbu)}] 0 [expr {round($column_east * $dbu)}] 1]
+puts "floorplan: $cut bottom rows cut back to the slices"
 
 # Keep the ring free of signal wires
 #

@@ -43,8 +43,16 @@ define_pdn_grid -name partitions -macro -cells {flurries_slice flurries_rerank} 
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Crossing SRAM supply pins on M4
-define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {R0 MY} -halo {2 2 2 2}
+#
+# Each SRAM gets M5 straps of its own every 1.08 um, joined to its M4 pins
+# and to the M6 straps above. With the core's M5 straps alone, one or two
+# crossed each SRAM, and static IR read 27% on VDD at a read-data SRAM
+# (T13). The grid has no halo, so that the core's straps reach the rows
+# beside the SRAMs, where the clock buffers of their pins stand.
+define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # PLL supply
 #

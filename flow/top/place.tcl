@@ -8,6 +8,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Give every tie load a tie cell of its own
+#
+# Without this step one TIEHI cell drove 416 pins across the top block, and
+# the sign-off slew check read 20.8 ns on the reset synchronizers' set pins
+# (T13). The new tie cells are placed with the rest.
+repair_tie_fanout -separation 0 [join $::env(TIELO_CELL_AND_PORT) /]
+repair_tie_fanout -separation 0 [join $::env(TIEHI_CELL_AND_PORT) /]
+
 # Place the hubs and the clock root
 source flow/top/fences.tcl
 source flow/top/split.tcl

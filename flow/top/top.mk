@@ -16,7 +16,7 @@ abstracts := $(TOP_BUILD)/abstract
 export ABSTRACT_PIN_CLEARANCE = 0.2
 
 .PHONY: top-abstracts top-floorplan top-pdn top-place top-route top-check \
-	top-cts top-grt top-detail top-final top-layout
+	top-cts top-grt top-detail top-eco top-final top-layout
 
 # Partition views
 #
@@ -140,6 +140,7 @@ top_gds = $(call orfs_level,top) WORK_HOME=$(TOP_BUILD)/orfs \
 top-cts: $(top_results)/4_cts.odb
 top-grt: $(top_results)/5_1_grt.odb
 top-detail: $(top_results)/5_2_route.odb
+top-eco: $(top_results)/5_3_timing.odb
 top-final: $(top_results)/6_final.gds
 top-layout: top-final
 
@@ -155,8 +156,13 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/common/global_route.tc
 $(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/common/route.tcl
 	$(call top_stage,flow/common/route.tcl)
 
-$(top_results)/6_final.gds: $(top_results)/5_2_route.odb flow/common/finish.tcl flow/top/names.tcl
-	$(call top_stage,flow/common/finish.tcl) FINISH_ECO=$(abspath flow/top/names.tcl)
+# The last setup, hold and slew misses are repaired on the routed database.
+$(top_results)/5_3_timing.odb: $(top_results)/5_2_route.odb flow/common/eco_timing.tcl
+	$(call top_stage,flow/common/eco_timing.tcl)
+
+$(top_results)/6_final.gds: $(top_results)/5_3_timing.odb flow/common/finish.tcl flow/top/names.tcl
+	$(call top_stage,flow/common/finish.tcl) FINISH_ECO=$(abspath flow/top/names.tcl) \
+		FINISH_INPUT=5_3_timing.odb
 	$(top_gds) do-gds
 
 # Floorplan targets of the top, final when routed

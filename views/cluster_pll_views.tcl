@@ -106,7 +106,13 @@ foreach centre $strap_centres {
   puts $lef "      RECT 0.000 [um $lower] [um $width] [um $upper] ;"
   set lower [expr {$centre + $strap_width / 2 + $gap}]
 }
-puts $lef "      RECT 0.000 [um $lower] [um $width] [um $band_bottom] ;"
+
+# Block M6 up to the north edge
+#
+# With the band above the pins open on M6, the router joined four divider
+# pins by M6 jogs over the PLL, inside its keep-out. The pins are then
+# reached on M5 from the north alone.
+puts $lef "      RECT 0.000 [um $lower] [um $width] [um $height] ;"
 puts $lef "  END"
 puts $lef "END cluster_pll"
 puts $lef ""

@@ -63,6 +63,32 @@ if {[info exists ::env(PORT_STRAP_CLEARANCE)]} {
 
 set die [$block getDieArea]
 set moved 0
+
+# Keep the order of the ports along each edge
+#
+# A step of several tracks could carry a port past its neighbour, which
+# broke the recorded north-edge pin order in T15. A position is refused if
+# another port on the same edge lies between the old and the new one.
+proc edge_of {box die} {
+    if {[$box yMax] == [$die yMax]} {return north}
+    if {[$box yMin] == [$die yMin]} {return south}
+    if {[$box xMin] == [$die xMin]} {return west}
+    return east
+}
+proc passes_port {block die name edge along_y from to} {
+    foreach other [$block getBTerms] {
+        if {[$other getName] eq $name || [$other getSigType] in {POWER GROUND}} continue
+        foreach other_pin [$other getBPins] {
+            set other_box [$other_pin getBBox]
+            if {[edge_of $other_box $die] ne $edge} continue
+            set centre [expr {$along_y ? ([$other_box yMin] + [$other_box yMax]) / 2 : ([$other_box xMin] + [$other_box xMax]) / 2}]
+            if {$centre > min($from, $to) && $centre < max($from, $to)} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 foreach port $ports {
     lassign $port bterm bpin box
     set layer [$box getTechLayer]
@@ -77,25 +103,41 @@ foreach port $ports {
     if {![blocked [dict get $shapes $layer_name] $name $x1 $y1 $x2 $y2 $gap]} continue
 
     # Step along the edge that holds the port
+    #
+    # Where the full clearance leaves no place short of a neighbouring port,
+    # the port is placed one spacing from the strap instead.
     set pitch [$layer getPitch]
     set along_y [expr {$x1 == [$die xMin] || $x2 == [$die xMax]}]
     set found 0
-    for {set step 1} {$step <= 200 && !$found} {incr step} {
-        foreach sign {1 -1} {
-            set offset [expr {$sign * $step * $pitch}]
-            if {$along_y} {
-                set box_new [list $x1 [expr {$y1 + $offset}] $x2 [expr {$y2 + $offset}]]
-            } else {
-                set box_new [list [expr {$x1 + $offset}] $y1 [expr {$x2 + $offset}] $y2]
-            }
-            if {![blocked [dict get $shapes $layer_name] $name {*}$box_new $gap]} {
-                set found 1
-                break
+    set wanted_gap $supply_gap
+    foreach supply_gap [lsort -unique -integer -decreasing [list $wanted_gap 0]] {
+        for {set step 1} {$step <= 200 && !$found} {incr step} {
+            foreach sign {1 -1} {
+                set offset [expr {$sign * $step * $pitch}]
+                if {$along_y} {
+                    set box_new [list $x1 [expr {$y1 + $offset}] $x2 [expr {$y2 + $offset}]]
+                } else {
+                    set box_new [list [expr {$x1 + $offset}] $y1 [expr {$x2 + $offset}] $y2]
+                }
+                set edge [edge_of $box $die]
+                set from [expr {$along_y ? ($y1 + $y2) / 2 : ($x1 + $x2) / 2}]
+                set to [expr {$from + $offset}]
+                if {![blocked [dict get $shapes $layer_name] $name {*}$box_new $gap] &&
+                    ![passes_port $block $die $name $edge $along_y $from $to]} {
+                    set found 1
+                    break
+                }
             }
         }
+        if {$found} break
     }
+    set used_gap $supply_gap
+    set supply_gap $wanted_gap
     if {!$found} {
         error "global_route: no free place for port $name on $layer_name"
+    }
+    if {$used_gap < $wanted_gap} {
+        puts "global_route: port $name kept one spacing from the strap, its neighbours leave no more"
     }
     odb::dbBox_destroy $box
     odb::dbBox_create $bpin $layer {*}$box_new

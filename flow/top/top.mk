@@ -108,7 +108,7 @@ top-place: $(top_results)/3_place.odb
 top-route: $(top_results)/3_route.odb
 
 $(top_results)/2_1_floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEFS) flow/top/floorplan.tcl \
-		flow/top/pins.tcl flow/top/north_pins.txt
+		flow/top/pins.tcl flow/top/north_pins.txt views/cluster_pll.lef
 	$(call top_stage,flow/top/floorplan.tcl)
 
 $(top_results)/2_4_pdn.odb: $(top_results)/2_1_floorplan.odb $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) \
@@ -156,13 +156,18 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb flow/common/global_route.tc
 $(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/common/route.tcl
 	$(call top_stage,flow/common/route.tcl)
 
-# The last setup, hold and slew misses are repaired on the routed database.
+$(top_results)/6_final.gds: $(top_results)/5_2_route.odb flow/common/finish.tcl flow/top/names.tcl
+	$(call top_stage,flow/common/finish.tcl) FINISH_ECO=$(abspath flow/top/names.tcl)
+
+# Timing ECO on the routed database
+#
+# The stage repairs slew, setup and hold and routes every signal net again,
+# because the detailed router did not resume cleanly from kept wires. On
+# T15 the new route still had 893 violations after five passes, against 4
+# for the flow's own route, so finishing reads the detailed route and the
+# ECO stays a target of its own (finish it with FINISH_INPUT=5_3_timing.odb).
 $(top_results)/5_3_timing.odb: $(top_results)/5_2_route.odb flow/common/eco_timing.tcl
 	$(call top_stage,flow/common/eco_timing.tcl)
-
-$(top_results)/6_final.gds: $(top_results)/5_3_timing.odb flow/common/finish.tcl flow/top/names.tcl
-	$(call top_stage,flow/common/finish.tcl) FINISH_ECO=$(abspath flow/top/names.tcl) \
-		FINISH_INPUT=5_3_timing.odb
 	$(top_gds) do-gds
 
 # Floorplan targets of the top, final when routed

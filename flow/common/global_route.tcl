@@ -64,11 +64,16 @@ if {[info exists ::env(PORT_STRAP_CLEARANCE)]} {
 set die [$block getDieArea]
 set moved 0
 
-# Keep the order of the ports along each edge
+# Keep the order of the ports along the recorded edges
 #
 # A step of several tracks could carry a port past its neighbour, which
-# broke the recorded north-edge pin order in T15. A position is refused if
-# another port on the same edge lies between the old and the new one.
+# broke the recorded north-edge pin order in T15. On the edges named in
+# PORT_ORDER_EDGES a position is refused if another port on the same edge
+# lies between the old and the new one.
+set order_edges {}
+if {[info exists ::env(PORT_ORDER_EDGES)]} {
+    set order_edges $::env(PORT_ORDER_EDGES)
+}
 proc edge_of {box die} {
     if {[$box yMax] == [$die yMax]} {return north}
     if {[$box yMin] == [$die yMin]} {return south}
@@ -123,7 +128,7 @@ foreach port $ports {
                 set from [expr {$along_y ? ($y1 + $y2) / 2 : ($x1 + $x2) / 2}]
                 set to [expr {$from + $offset}]
                 if {![blocked [dict get $shapes $layer_name] $name {*}$box_new $gap] &&
-                    ![passes_port $block $die $name $edge $along_y $from $to]} {
+                    !($edge in $order_edges && [passes_port $block $die $name $edge $along_y $from $to])} {
                     set found 1
                     break
                 }

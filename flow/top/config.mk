@@ -92,6 +92,9 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # 0.1 um clear of every strap.
 export PORT_STRAP_CLEARANCE = 0.1
 
+# The north edge keeps the router's pin order while ports step off straps
+export PORT_ORDER_EDGES = north
+
 # Finishing
 #
 # The SRAM views and the PLL have no layout, so they stay empty cells.

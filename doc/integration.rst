@@ -8,10 +8,10 @@ accelerator's 256-bit memory interface. It contains its own PLL, so you supply t
 functional interfaces all enter from the north edge, where the router abuts. The ports, packets
 and registers are specified in the Flurries-VSC interface document.
 
-The block is not signed off. Every figure below names the run that made it, and the top's figures
-come from its routed layout T11 until the next top run replaces them. Figures that rest on the
-kit's typical-only SRAM views or on an abstract are estimates. The items that you must know
-before you use the block are listed under Open items.
+The block is not signed off. Every figure below names the run that made it. The top's figures come
+from its routed layout T15 (RTL of ``6f88add``, flow of ``0676ca6``) and the sign-off run on it.
+Figures that rest on the kit's typical-only SRAM views or on an abstract are estimates. The items
+that you must know before you use the block are listed under Open items.
 
 
 Floorplan
@@ -84,8 +84,8 @@ The router's pin order is recorded in ``flow/top/north_pins.txt``, one bus or pi
 east, bit 0 of each bus furthest west. ``flow/top/pins.tcl`` reads that file, stops on a name that
 is not a port, and places the 547 pins evenly from 174.664 to 283.256 um (0.199 um apart), each on
 the nearest track of its layer, alternating M5 and M7, 0.192 um deep. Any change to the order is
-made in that file alone. ``make top-check`` found the order held on T8. On T11 its record gives
-only the wires in the PLL's keep-out as a failure and does not state the order.
+made in that file alone. The global route stage then steps any port that lies closer than 0.1 um
+to a supply strap to the nearest free track (``PORT_STRAP_CLEARANCE`` in ``flow/top/config.mk``).
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +108,10 @@ only the wires in the PLL's keep-out as a failure and does not state the order.
    * - 5 (east)
      - ``m_axi_rid``, ``rdata[0:255]``, ``rresp``, ``rlast``, ``rvalid``, ``rready``
      - 230.8 to 283.3
+
+On T15 ``make top-check`` fails on the order. The step carried pin 345, ``m_axi_rdata[60]``, past
+``m_axi_rdata[59]``. The stage now refuses a step that passes another port on the same edge, and
+no routed top has been built with it yet.
 
 Every north-edge port has 400 ps of input or output delay against ``clk_fabric`` in func, because
 the router abuts (see Port budgets).
@@ -143,8 +147,8 @@ Clocks
 
 Every crossing between ``clk_fabric`` and the core clock is inside the block. You need no timing
 relation between ``clk_fabric`` and ``clk_ref``. The north-edge budgets are taken against the mean
-arrival of ``clk_fabric`` at the top's registers. T11 has no recorded figure for that latency.
-The first routed top of ``runs/top_routing.rst``, before T1, had 103.1 to 364.5 ps.
+arrival of ``clk_fabric`` at the top's registers. That latency was not measured on T15. The first
+routed top of ``runs/top_routing.rst``, before T1, had 103.1 to 364.5 ps.
 
 The core clock is a primary clock on ``u_pll/clk_out``. Its setup uncertainty of 30 ps includes the
 PLL's jitter. The insertion delay from ``clk_out`` to every register and SRAM clock pin is at most
@@ -159,20 +163,24 @@ of margin. At the slow corner the runs give:
      - Pin to latest register
      - ``clk_out`` to latest register
    * - ``u_slice0`` to ``u_slice3`` ``clk_core``
-     - about 190 ps (T11, placement estimate after the tree)
-     - 225.7 ps (slice on its own trunk, routed). T11 was built on the slice's first tree, 315.5 ps.
-     - 607.2 ps in ``u_slice2`` (T11, ``make check-insertion``), over the 595 ps limit
+     - not measured on T15
+     - 225.7 ps (slice on its own trunk, routed)
+     - 499.8, 408.6, 501.8 and 421.7 ps (T15)
    * - ``u_rerank`` ``clk_core``
-     - not recorded for T11
+     - not measured on T15
      - 249.2 ps (re-rank, routed)
-     - not recorded for T11
+     - 410.8 ps (T15)
+   * - the top's own registers and SRAMs
+     -
+     -
+     - 441.8 ps (T15)
    * - all sinks of the block
      -
      -
-     - mean 483.5 ps (T11)
+     - mean 412.0 ps, max 501.8 ps in ``u_slice2``, min 152.9 ps (T15)
 
-The partition figures come from the sign-off layouts of ``runs/partition_routing.rst``, T11's from
-``runs/top_routing.rst``. All are estimates.
+The partition figures come from the sign-off layouts of ``runs/partition_routing.rst``, T15's from
+``make check-insertion`` on T15. All are estimates. Every sink of T15 is within the 595 ps limit.
 
 
 Resets, start and reconfiguration
@@ -216,9 +224,9 @@ their own over the PLL (M7 every 6.0 um, M8 every 8.0 um, M9 every 12.0 um), joi
 M6 pins, and the core mesh keeps 8 um away from the PLL on every layer. Each M9 strap of ``VDDA``
 and ``VSSA`` is a block pin. Each rail is fed by one dedicated bump, which the IR analysis places
 at the middle M9 strap: ``VDDA`` at 225.96, 22.0 um and ``VSSA`` at 230.76, 22.0 um
-(``scripts/power_sources.tcl`` on T11's grid, written into ``signoff/flurries_top.toml``). You
-connect these pins to those bumps and to nothing else. T11's LVS lists 30 shorts, VDD to VSS among
-them, so the isolation of ``VDDA`` and ``VSSA`` is not yet shown on a clean layout.
+(``scripts/power_sources.tcl``, written into ``signoff/flurries_top.toml``). You connect these pins
+to those bumps and to nothing else. T15's LVS lists 19 shorts, so the isolation of ``VDDA`` and
+``VSSA`` is not yet shown on a clean layout.
 
 
 PLL views
@@ -241,7 +249,7 @@ Every other value is the project's choice, as the table says.
        from x 5.004 to 14.988 um, ``ref_clk`` at 17.004 um and ``clk_out`` at 19.020 um.
        ``VDDA`` and ``VSSA`` as 12 alternating M6 straps 0.544 um wide across the width, centres
        2.0 + 2.048 k um. M1 to M4 blocked over the body, M5 outside the pin band, M6 between the
-       straps.
+       straps and from the last strap to the north edge.
      - size, pin side and pin list from the requirements. Pin and strap pitches follow the kit's
        M5 (0.048 um) and M6 (0.064 um) tracks, so the PLL is placed on a multiple of 0.048 um in x.
        The pin spacing and the strap pattern are the project's.
@@ -299,18 +307,20 @@ block's bumps. The SRAMs are counted at fixed powers (specification, section Pow
      - re-rank sign-off (SIGNOFF PASS)
    * - top
      - ``VDD``, ``VSS``
-     - 67.7 mW (estimate)
-     - ``VDD`` 28.1% at the south clock root's buffer, which is cut off from the grid. ``VSS`` not
-       judged, because it is not in one piece.
-     - T11 sign-off, ``runs/signoff.csv``
+     - 350.7 mW for the whole block at TT, the partitions and SRAMs included (estimate). The top's
+       own cells take 22 mW of it.
+     - 28.5% / 19.7% against 1.4% at a clock buffer between the read-data SRAMs, whose core M5
+       strap has no via to M6 there (estimate)
+     - T15 sign-off
    * - PLL
      - ``VDDA``, ``VSSA``
      - 2.5 mW (requirement)
-     - 0.62% / 0.27% against 1.4% (estimate)
-     - T11, IR run after the feed points were written again
+     - within 1.4%. The drop was not recorded for T15.
+     - T15 sign-off
 
-The partition figures come from ``runs/partition_routing.rst`` and T11's from
-``runs/top_routing.rst``. No figure yet gives the drop of the two levels together.
+The partition figures come from ``runs/partition_routing.rst`` and the top's from the sign-off run
+of T15. T11's 67.7 mW, unlike T15's figure, did not count the partitions. No figure yet gives the
+drop of the two levels together.
 
 
 Test
@@ -339,8 +349,9 @@ Test
 ``test_mode`` bypasses the PLL and makes the start gate transparent, so capture and shift work
 with the PLL powered down and unlocked. Shift runs at 100 MHz. The block has 12 chains
 (``scan_in[11:0]``, ``scan_out[11:0]``): two for each slice, two for the re-rank, one for the top's
-core domain and one for its fabric domain (chain 11, on ``clk_fabric``). On T11 all 12 shift
-through 27,021 flops (``make check-scan``).
+core domain and one for its fabric domain (chain 11, on ``clk_fabric``). The chains' shift was not
+measured on T15 (``make check-scan``). Flat timing of T15 passes in capture and shift, with
++359.8 ps of setup slack at SS and +40.7 ps of hold slack.
 
 
 Port budgets
@@ -385,38 +396,80 @@ the 10 ns period.
 
 The reset ports carry no input delay and are bounded at 937.5 ps to their synchronizers. The
 partition budgets are in ``constraints/flurries_slice.sdc`` and ``constraints/flurries_rerank.sdc``,
-the top's in ``constraints/flurries_top.sdc``. Flat timing of T11 misses 4 port budgets at SS
-(``make check-flat LEVEL=top``).
+the top's in ``constraints/flurries_top.sdc``.
+
+Flat timing of T15 (``make check-flat LEVEL=top``) misses 3 port budgets in func at SS, where the
+top's leg takes longer than the delay set for it. Setup in func misses by 222.1 ps at SS. At FF it
+misses by 19.9 ps at one scan input of the re-rank. Hold is +1.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Budget (ps)
+     - Top's leg on T15 (ps)
+   * - ``u_slice1`` ``fill_data`` input
+     - 500
+     - 786.3
+   * - ``u_slice3`` fill input
+     - 500
+     - 789.3
+   * - ``u_rerank`` ``result_ready`` input
+     - 400
+     - 438.6
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views that the chip needs under ``build/handoff/LEVEL/`` for each level
-(``slice``, ``rerank``, ``top``). The top's GDS contains the partitions, and the flat timing of the
-chip needs the views of all three levels. Because the block is not signed off, the views come from
-the best routed database of each level, which is T11 for the top.
+``make handoff`` (``flow/handoff.mk``) writes the views that the chip needs under
+``build/handoff/LEVEL/`` for each level (``slice``, ``rerank``, ``top``) and reads each view back
+in another tool. The top's GDS contains the partitions, and the flat timing of the chip needs the
+views of all three levels. The views come from the final routed database in each level's flow
+folder, and the manifest names that database and the commit. Because the block is not signed off,
+the top's views are those of its latest routed run. The views were last built from the slice, the
+re-rank and the top of T15, and all 30 read-backs passed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File in ``build/handoff/LEVEL/``
+     - Written by
    * - GDS
      - ``flurries_LEVEL.gds``, with no layout inside the SRAM and PLL cells, which the kit and the
        PLL do not provide
+     - the flow's final GDS, copied. The step stops if the GDS is older than the database.
    * - LEF abstract
      - ``flurries_LEVEL.lef``
+     - ``scripts/handoff/views.tcl`` (``write_abstract_lef -bloat_occupied_layers``), with the PLL's
+       keep-out added to the blockage on every layer that the flow blocked over the ring
    * - Liberty at SS, TT and FF
      - ``flurries_LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the partitions' models from their views stage, copied. The top's model is written by
+       ``scripts/handoff/timing_model.tcl`` with the partitions' models of the same corner.
    * - netlist without and with the physical cells (fill, taps)
      - ``flurries_LEVEL.v``, ``flurries_LEVEL_physical.v``
-   * - SPEF for each extraction corner
+     - ``scripts/handoff/views.tcl``
+   * - SPEF
      - ``flurries_LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - the flow's final extraction, copied three times. The kit has one RC rule set, so the three
+       files are the same.
    * - SDC for each mode
      - ``flurries_LEVEL_func.sdc``, ``_capture.sdc``, ``_shift.sdc``
+     - ``scripts/handoff/constraints.tcl``, each mode resolved on the routed layout at SS with
+       clocks propagated
    * - manifest
-     - ``MANIFEST.csv``, each view with its source, the command that wrote it and the commit
+     - ``MANIFEST.csv``
+     - ``scripts/handoff/manifest.tcl``, each view with its source, the command that wrote it, the
+       commit and a checksum
+
+``scripts/handoff/read_back.sh`` reads the abstract and the netlists in OpenROAD, the Liberty, SPEF
+and SDC in OpenSTA, and the GDS in KLayout.
+
+The abstract has a known weakness. ``-bloat_occupied_layers`` blocks every layer that the level
+uses over the whole outline, so the blockage also covers the pins, and a chip router may not reach
+them. Check the pin access in your router before you rely on the LEF.
 
 The PLL's LEF, Liberty and simulation model are in ``views/`` and ``models/``.
 
@@ -424,24 +477,32 @@ The PLL's LEF, Liberty and simulation model are in ``views/`` and ``models/``.
 Open items
 ==========
 
-These come from the README, section Open, and from ``signoff/pending``. Figures are from T11 and its
-sign-off run unless named otherwise.
+These come from the README, section Open, and from ``signoff/pending``. Figures are from T15 and its
+sign-off run unless named otherwise. The sign-off run fails on slew, setup, port skew, routing, IR
+and LVS, and its deck run was stopped unfinished. Its other checks pass, the grid, levels and
+power checks among them. Goals were not judged on T15, whose die is T13's, where they passed.
 
-* The top ends SIGNOFF FAIL with 20 checks passed. Its detailed route ends with 549 violations,
-  487 of them M6 shorts at the slices' ports, mostly at slices 2 and 3. DRC finds 591 markers in
-  12 rules of the kit's deck, and LVS 30 shorts and one ``VSS`` open.
-* 468 ``VSS`` pins and shapes are cut off from the grid, at row ends beside the ring and the slice
-  gaps. The top's ``VDD`` drop (28.1%) and ``VSS`` drop are therefore not yet figures of the grid.
-* Setup misses by 50.3 ps at SS (184 of 13,449 endpoints) on the candidate link and fill paths, and
-  ``scan_out[5]`` misses its output budget by 28.2 ps. Flat timing misses by 75.3 ps in func at SS
-  with 4 port budget misses. No ECO stage was run on T11.
-* T11 was built on the slice of the first pass. The slice now signs off on its own clock trunk,
-  about 94 ps faster, and the top's tree and views must be built again on it. Until then the
-  insertion delay (607.2 ps in ``u_slice2``) misses 595 ps.
-* Clocks: the port skew at ``u_hub1.cand_word`` is 80.8 ps against 46.9 ps, and one ``u_hub3``
-  clock pin has 114.0 ps of slew at TT.
-* Electrical slew misses (429 to 492 pins) lie on nets that the remaining route violations break.
-  ``clk_ref`` meets the clock mux with no buffer.
-* Three signal nets and the PLL's ``lock`` and ``power_down`` nets have wires in the PLL's keep-out
-  ring (``make top-check``).
-* The placed density misses by one bin (80.8%) in the rows above the re-rank.
+* Setup misses by 222.1 ps at SS and 41.6 ps at TT (495 of 13,449 endpoints at SS). The candidate
+  logic that the placer put in the PLL region pulls two nets of 178 um each down the west channel,
+  where they run on M3. The timing ECO stage (``make top-eco``) added no setup repair there, and
+  its full reroute still had 893 violations after five passes, so it is not in the chain.
+  ``scan_out[5]`` misses its output budget by 16.9 ps.
+* The detailed route ends with 4 violations at two ports of slice 2, ``bound_score[6]`` and
+  ``[11]``, which lie on adjacent M6 tracks beside a ``VSS`` strap. Sign-off's routing check finds
+  1 short and 4 markers there.
+* LVS finds 19 shorts. Top wires inside the abstracts' pin openings touch the partitions' own wires
+  there, which the abstract does not show. The openings need the partitions' wires blocked.
+* Static IR is 28.5% on ``VDD`` and 19.7% on ``VSS`` at a clock buffer between the read-data SRAMs.
+  That strip is fed through a core M5 strap with no via to M6, and the cause of the missing vias is
+  not found yet.
+* Slew is over its limit on 270 to 388 pins in every mode, worst 0.91 ns on ``test_mode``, whose
+  case value keeps every repair off the net.
+* The port skew at ``u_hub1.cand_word`` is 82.4 ps at SS against 46.9 ps.
+* ``make top-check`` fails. ``m_axi_rdata[60]`` lies west of ``[59]``, and four PLL divider nets
+  turn on M6 over the PLL at its pins. Both are fixed in the flow, where ports no longer pass a
+  neighbour and the PLL's LEF blocks M6 to its north edge, and neither fix has been routed yet.
+* Flat timing fails in func (see Port budgets) and passes in capture and shift.
+* The placed density misses by one bin of 120 (87.7%) beside the ring, where 43 long-wire buffers
+  stand.
+* T15 has no DRC figure, because its deck run was stopped unfinished. T13 had 397 markers of the kit's deck in 12 rules, at
+  the slices' ports, the north pins and the clock trunk.

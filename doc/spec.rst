@@ -61,7 +61,7 @@ Levels
      - 9,000
      - 25,399 (own logic)
      - 3,409
-     - 32,278, 4,760 (T11)
+     - 32,560, 4,771 (T15, ``make top-area``)
      - crossings, packet decode, reload and read manager, candidate arbiter, bound stage, slice
        pair banks (``u_hub_north``, ``u_hub_south``) and hubs (``u_hub0`` to ``u_hub3``), PLL
    * - ``flurries_slice``
@@ -83,8 +83,9 @@ The planned counts were estimates made before any RTL. The synthesized counts ar
 after synthesis, with buffers and ties included and SRAMs and the PLL left out; the top was
 synthesized with the partitions as black boxes. The routed counts add scan, the clock tree, repair
 and hold buffers and taps, with fill left out, and come from the routed databases of the
-partitions (RTL of ``0a57210``, the slice with its own clock trunk) and of the top's T11. The top's own logic is 2.8 times its plan:
-the candidate arbiter alone takes about 8,100 cells (``runs/top_area.rst``).
+partitions (RTL of ``0a57210``, the slice with its own clock trunk) and of the top's T15. The
+top's own logic is 2.8 times its plan. The candidate arbiter alone takes about 8,100 cells
+(``runs/top_area.rst``).
 
 The slice has one parameter, ``LANES``, which takes its value from ``flurries_pkg``. Each lane
 holds 64 codes, so a segment holds 256 x ``LANES`` codes and a pass takes 4,096 cycles for any
@@ -500,9 +501,9 @@ clock tree and hold repair added, and their routed utilization is given in the L
      - 53.0% routed
    * - top block, channels and PLL region
      - 2,600
-     - 4,760 routed (T11)
+     - 4,771 routed (T15)
      - 14,419 placeable, ring and gaps aside
-     - 51.0% routed (T11)
+     - 51.1% routed (T15, ``make top-check``)
    * - die
      -
      -
@@ -618,6 +619,12 @@ the re-rank is kept free of cells above the ring, because it is the only way bet
 halves of the PLL region. The scan ports of slices 2 and 3 and of the re-rank, and the top's scan
 outputs, are on the south edge east of the ring, and the other south pins west of it.
 
+The top routes nothing over the slices. M7 over each slice is blocked between the top's supply
+straps, so every net between the top block and the PLL region runs on M7 over the re-rank or in the
+channels, and turns only where the top has horizontal tracks. The rows of the column stop one row
+above the ring and one row above the die's south edge, because the grid cannot reach a rail that
+lies on the ring's edge or on the die's edge.
+
 Clock tree
 ==========
 
@@ -645,10 +652,25 @@ A partition's farthest register is about 325 um from its pin (175 + 150 um in a 
 builds its own trunk from its pin (``flow/slice/clock_trunk.tcl``): a root buffer at the pin, six
 branches with one repeater each, and 32 taps at the centres of their registers, with the stock tree
 builder below the taps. Routed, its insertion from the pin is 225.7 ps at most at SS against the
-250 ps share. The re-rank's stock tree reaches 249.2 ps. At the top of T11 the PLL output reaches the
-slices' clock pins in about 190 ps at SS (placement estimate after the tree), inside the 300 ps
-share; its measured total to the slices' registers (607.2 ps) still rests on the slice's first
-tree, whose share was 315.5 ps.
+250 ps share. The re-rank's stock tree reaches 249.2 ps.
+
+On the top's layout T15 ``make check-insertion`` gives these insertion delays from the PLL output at
+SS. All are estimates, and all are within 595 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Insertion (ps)
+   * - all sinks, mean
+     - 412.0
+   * - latest sink, in ``u_slice2``
+     - 501.8
+   * - earliest sink
+     - 152.9
+
+The arrival at the partition clock pins was not measured on T15, so the 300 ps share of the top
+is not yet shown on its own.
 
 
 Power
@@ -657,6 +679,9 @@ Power
 VDD and VSS run as a mesh on M8 (horizontal) and M9 (vertical) over the die, fed by a regular bump
 array, and down through M7 straps to each partition's M6 straps. Partitions route signals up to M6
 and the top up to M7.
+
+Each crossing SRAM in the top block has M5 straps of its own every 1.08 um, joined to its M4 supply
+pins and to the M6 straps above it, as the partitions' SRAMs have.
 
 The PLL has its own supply. Over the PLL and its ring only the PLL's ``VDDA`` and ``VSSA`` straps
 run, fed by two dedicated bumps and joined to no other net. The PLL takes 2.5 mW from ``VDDA`` at

@@ -351,6 +351,51 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 0
      - 4,422
      - ``partition_routing.rst``
+   * - slice and re-rank rebuilt in this checkout
+     - sign-off runs (SIGNOFF PASS, 27 each)
+     - +65.8, +58.3
+     - 0
+     - +13.8, +12.3
+     - 0
+     - 0
+     - 4,422, 3,206
+     - ``top_routing.rst`` (T12 to T15)
+   * - top, T12: the slice on its own trunk, grid rows cut
+     - global route, detailed route stopped in pass one
+     - +0.1 (global route)
+     - 0
+     - +15.1
+     - 264
+     -
+     -
+     - ``top_routing.rst``
+   * - top, T13: no M7 over the slices in the global route
+     - sign-off run (SIGNOFF FAIL, 20 passed)
+     - -118.3
+     - -34,775
+     - +12.7
+     - 0
+     - 65 (router), 397 (deck)
+     - 4,693
+     - ``top_routing.rst``
+   * - top, T15: M7 over the slices blocked, tie cells, SRAM straps, port clearance
+     - sign-off run stopped in drc, levels alone
+     - -222.1
+     - -29,673
+     - +1.0
+     - 0
+     - 4 (router)
+     -
+     - ``top_routing.rst``
+   * - top, T15 with the timing ECO stage
+     - stopped in the ECO's fifth route pass
+     - -222.1 before
+     -
+     -
+     - 0
+     - 893 (router, pass five)
+     -
+     - ``top_routing.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.
@@ -406,3 +451,16 @@ floorplan scripts ran on that database; ``pictures/top_routed.png`` shows it
 ``pictures/slice_routed.png`` now shows it (``make picture WIDTH=360``). The placed trials P2, F1,
 T9a to T9k and the routed T9 and T10 have no committed picture; their databases are kept only in
 the build folder.
+
+Runs of the fourth top pass (T12 to T15, ``top_routing.rst``) ran on a new machine with an empty
+build folder, at eight threads on the RTL of ``6f88add`` and on the partitions' final views, the
+slice on its own clock trunk. The slice (four threads) and the re-rank (six) were rebuilt from the
+flow of ``96a57ba`` and signed off again with ``signoff run --record``. T12 and T13 ran the flow of
+``96a57ba`` with the grid rows, the ``clk_ref`` buffer and, for T13, the global route's region
+adjustment over the slices added. T15 ran the flow of ``0676ca6`` with finishing on its detailed
+route, and its timing ECO ran the stage committed there; the commit after it takes the ECO out of
+the chain again. ``pictures/top_routed.png`` now shows T15
+(``make picture``). The trial placements on the partitions' placed views (grid, split step and
+padding trials) ran at five threads in a scratch build folder and decided what the records say;
+their databases were not kept.
+

@@ -766,11 +766,90 @@ the candidate logic that the placer put in the PLL region and back up: two nets 
 M3 in the channel, 297 and 262 ps. With M7 over the slices closed, these vertical nets took the
 channel's lower layers, which the estimate on M5 does not see.
 
+Sign-off of T15
+---------------
+
+``signoff run signoff/flurries_top.toml -j 10`` on T15 was stopped in its drc check to free the
+machine for the ECO run. ``--only levels`` then passed in a run with its own output folder. A deck
+run (``--only drc,levels,goals``, six threads) was stopped unfinished for time, with 73 of its 286
+windows done, so T15 has no DRC figure. Goals need the figures of a whole run and were not judged;
+the die is T13's, where they passed. Against T13's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - T13
+     - T15
+   * - grid
+     - passes (its row now stale)
+     - passes
+   * - setup at SS, sign-off
+     - -118.3 ps, 473 endpoints
+     - -222.1 ps, 495 endpoints
+   * - output setup (``scan_out[5]``)
+     - -82.1 ps
+     - -16.9 ps
+   * - electrical slew, worst
+     - 20.8 ns (one tie cell on 416 pins)
+     - 0.91 ns (``test_mode``)
+   * - port skew (``u_hub1.cand_word``)
+     - 47.4 ps at FF
+     - 82.4 ps at SS
+   * - routing markers
+     - 65, 13 of them shorts
+     - 4, one of them a short
+   * - LVS shorts
+     - 22
+     - 19
+   * - static IR, VDD / VSS
+     - 27.3% / 19.9%
+     - 28.5% / 19.7%
+   * - DRC markers of the deck
+     - 397 in 12 rules
+     - not judged
+   * - levels
+     - passes
+     - passes
+
+The grid, the ``clk_ref`` port buffer, the clock pin slew and the levels check now pass on the
+top, and their rows were removed from ``signoff/pending``. The total power of the sign-off run rose
+from 67.7 mW (T11) to 350.7 mW, because the partitions and SRAMs, whose sign-off runs now stand in
+this checkout, are counted in it (328.8 mW of macros). Own scripts on T15: ``make check-insertion``
+passes (mean 412.0 ps, max 501.8 ps in slice 2); ``make check-vt`` passes (7.1%); ``make check-scan`` passes (12 chains, 27,021 flops); ``make
+check-flat`` fails in function mode (SS -222.1 ps with three port budget misses, FF -19.9 ps at one
+scan input in the re-rank) and passes in capture and shift; ``make top-check`` fails on the pin
+order and the PLL keep-out (``signoff/pending``); ``make check-density`` fails on one bin at 87.7%
+of the placement.
+
+Timing ECO on T15
+-----------------
+
+The ECO stage (``flow/common/eco_timing.tcl``) was run on a copy of T15's ``5_2_route.odb``. It
+extracts the routed wires, repairs slew and capacitance, then setup and hold, legalizes only new
+and resized cells, and routes again. On the slice it had ended with no violation, but only after
+every signal wire was removed, because the detailed router did not resume cleanly from kept wires
+(DRT-1231 on an untouched pin, and 110 violations left after 64 passes). On T15::
+
+    eco_timing: before, slow: setup -222.1 ps, hold 36.9 ps, setup TNS -29463.1 ps, hold TNS 0.0 ps
+    eco_timing: before: 486 setup and 0 hold endpoints failing, 259 slew and 0 capacitance violations
+    eco_timing: design repair done, 144 cells added
+    eco_timing: setup repair to 5 ps done, 0 cells added
+
+Setup repair added no cell on the two long M3 nets, and the new route of all 29,774 signal nets had
+11,642, 2,840, 1,896, 958 and 893 violations after its first five passes, against 9,958 to 4 for
+the flow's own route of the same placement. The run was stopped there. Finishing therefore reads the
+detailed route, and the ECO stays a target of its own (``make top-eco``). Its first run on the top
+also stopped on a stale ``block`` handle after the global route settings were sourced; the stage
+now takes the handle again.
+
 Not done
 --------
 
-A detailed route with no violation. T11 ends with 549, at the east slices' ports and in small
-groups in the top block and the PLL region, and its setup misses by 50.3 ps on the fill path. T11
-was built on the slice of the first pass; the slice with its own clock trunk
-(``partition_routing.rst``) lowers the slice's latency by about 94 ps, so the top's tree has to be
-built again on its views.
+A route of the top without violation and a sign-off run without misses. T15 ends with 4 router
+violations at two ports of slice 2, setup misses by 222.1 ps on nets that the placer stretched
+through the PLL region and the router put on M3 in the channel, LVS finds 19 shorts where top wires
+touch partition wires inside the abstracts' pin openings, and one strip between the read-data SRAMs
+has a core M5 strap without vias to M6. The pin order and PLL keep-out fixes (``c86dd14``,
+``8553d04``) were made after T15 and are not yet judged on a routed layout. A run T16 with them was
+started from the floorplan at the end of this pass.

@@ -11,14 +11,13 @@ fabric clock and a black-box PLL.
 ![Top level after routing (run T11), with the partitions as abstracts](runs/pictures/top_routed.png)
 
 The design is **not signed off**. The slice and the re-rank each sign off (SIGNOFF PASS in every
-mode), the slice on its own clock trunk. The top is routed (T11 in `runs/top_routing.rst`) on a new
-floorplan with channels of 2.592 um beside the re-rank, one register bank per slice pair, a placer
-that ends at its normal overflow and the top's M4 and M6 tracks on the slices' pins. Its detailed
-route ends with 549 violations (T8, the last pass's layout, had 42,271), most of them M6 shorts at
-the east slices' ports, and its setup misses by 50.3 ps after extraction. Its whole sign-off run
-ends SIGNOFF FAIL with 20 checks passed and the die goal met. Clocks failed on one port register's
-skew, which now has its row, and grid, IR, DRC, LVS, routing, slack, electrical and levels are open,
-each with its figure in `signoff/pending`.
+mode), rebuilt and judged again in this checkout, the slice on its own clock trunk. The top is routed
+on the slice's new views (T15 in `runs/top_routing.rst`): M7 over the slices is closed to the top's
+wires, every tie load has its own tie cell, the grid reaches every row and the crossing SRAMs have
+their own straps. Its detailed route ends with 4 violations at two ports of slice 2 (T11 had 549),
+global routing has no overflow, and sign-off's grid, levels, port buffer and clock slew checks now
+pass. Setup misses by 222.1 ps after extraction on two long nets that run on M3 in a channel, and
+slew, port skew, routing, IR, LVS and DRC are open, each with its figure in `signoff/pending`.
 Closed: the slice's and the re-rank's sign-off, and the top's checks that pass. Open: everything
 under Open below and in `signoff/pending`.
 
@@ -28,11 +27,10 @@ slice (`6f88add`, T8's band density and split buffers in `runs/top_routing.rst`)
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`). The re-rank's routed figures come
-from the RTL of `0a57210` and the flow of `c59f036`, the slice's from the same RTL and the flow of
-`67cc6b1` (its own clock trunk). The top's routed figures come from T11: the RTL of `6f88add` (pair
-banks) and the flow of `539d8d8`, on the partitions' views of
-the first pass (the slice before its clock trunk), with its sign-off run on that layout
+Figures come from the runs named beside them (records in `runs/`). The slice's and the re-rank's
+routed figures come from their rebuild on the flow of `96a57ba` (RTL of `0a57210`), signed off in
+this checkout. The top's routed figures come from T15: the RTL of `6f88add` (pair banks) and the
+flow of `0676ca6`, on the partitions' final views, with its sign-off run on that layout
 (`runs/top_routing.rst`). The commits behind earlier figures are listed at the end of
 `runs/README.rst`. Figures that rest on the kit's typical-only SRAM views are estimates.
 
@@ -44,46 +42,48 @@ the first pass (the slice before its clock trunk), with its sign-off run on that
 | total logic cells | about 116,000 | 143,913 at 1 lane before the pair banks, which took 1,199 cells out of the top |  `runs/cell_counts.rst`, `doc/spec.rst` Levels |
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
-| top setup slack, placed, SS | WNS >= -47 ps | +22.5 ps (T11, estimate) | `runs/top_floorplan.rst`, `runs/top_routing.rst` |
-| top setup / hold slack, routed | >= 0 | -50.3 ps at SS / +10.3 ps (T11, flow report, estimate); sign-off -50.3 ps at SS (184 of 13,449 endpoints), `scan_out[5]` -28.2 ps | sign-off run of T11, `runs/top_routing.rst` |
+| top setup slack, placed, SS | WNS >= -47 ps | +71.2 ps (T15, estimate) | `runs/top_routing.rst` |
+| top setup / hold slack, routed | >= 0 | -222.1 ps at SS / +1.0 ps (T15, flow report and sign-off, estimate), 495 of 13,449 endpoints; `scan_out[5]` -16.9 ps | sign-off run of T15, `runs/top_routing.rst` |
 | slice setup / hold slack, routed | >= 0 | +65.8 / +13.8 ps (estimate) | sign-off run of the slice (SIGNOFF PASS), `runs/partition_routing.rst` |
-| re-rank setup / hold slack, routed | >= 0 | +55.9 / +12.4 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/partition_routing.rst` |
+| re-rank setup / hold slack, routed | >= 0 | +58.3 / +12.3 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/signoff.csv` |
 | die area | at most 140,000 um2 | 139,834 um2 | `doc/spec.rst`, Floorplan |
 | die aspect, long edge north | 1.5:1 | 457.92 x 305.37 um (1.4996:1) | `doc/spec.rst`, Floorplan |
-| utilization | 52% partitions, 54% top | slice 52.6%, re-rank 53.0% (routed); top 51.0% routed (T11) | `doc/spec.rst`, `make top-check` |
-| placed density | no 10 um bin over 80% | T11 one bin of 120 at 80.8% (T8: 31 of 99, 98.2%) | `make check-density` |
-| SLVT share | at most 32% | slice 5.8%, re-rank 4.7%, top 7.3% (routed, T11) | `make check-vt` |
+| utilization | 52% partitions, 54% top | slice 52.6%, re-rank 53.0% (routed); top 51.1% routed (T15) | `doc/spec.rst`, `make top-check` |
+| placed density | no 10 um bin over 80% | T15 one bin of 120 at 87.7%, beside the ring (T11: 80.8%) | `make check-density` |
+| SLVT share | at most 32% | slice 5.8%, re-rank 4.7%, top 7.1% (routed, T15) | `make check-vt` |
 | channels | at most 12 um | 2.592 um between the re-rank and each slice | `doc/spec.rst`, `make top-check` |
-| static IR drop | 0.6% partition, 1.4% top | slice 0.42%, re-rank VDD 0.32% / VSS 0.13% (estimates); top T11 VDDA 0.62%, VSSA 0.27%, VDD 28.1% at the south clock root's buffer cut off from the grid, VSS not in one piece | sign-off runs, `make check-ir` |
-| insertion delay from the PLL | at most 595 ps | top T11 mean 483.5 ps, max 607.2 ps in slice 2 on the slice's old tree (estimates); slice from its pin 225.7 ps with its own trunk, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
+| static IR drop | 0.6% partition, 1.4% top | slice 0.42%, re-rank VDD 0.32% / VSS 0.13% (estimates); top T15 VDDA and VSSA pass, VDD 28.5% and VSS 19.7% at one clock buffer between the read-data SRAMs | sign-off runs, `make check-ir` |
+| insertion delay from the PLL | at most 595 ps | top T15 mean 412.0 ps, max 501.8 ps in slice 2 (estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 17, re-rank 26 / 17, top 29 / 17 | signoff mutants check |
 | code coverage of the bench | 90% lines and branches | top 98.4 / 97.0% | signoff coverage check |
-| DRC, LVS, routing | no error | slice and re-rank pass; top T11: 549 router violations, about 570 routing markers, 591 deck markers, 30 LVS shorts and one open | sign-off runs, `runs/top_routing.rst` |
+| DRC, LVS, routing | no error | slice and re-rank pass; top T15: 4 router violations and 4 routing markers, deck not judged (T13: 397 markers), 19 LVS shorts | sign-off runs, `runs/top_routing.rst` |
 
 ## Open
 
-Figures here come from T11 and its sign-off run (`runs/top_routing.rst`) unless named otherwise.
+Figures here come from T15 and its sign-off run (`runs/top_routing.rst`) unless named otherwise.
 
-* The top's detailed route ends with 549 violations after its seven passes, 487 of them M6 shorts
-  where top wires meet the slices' blockage or M6 straps beside a port, most at slices 2 and 3.
-  LVS finds 30 shorts and one VSS open, and the grid 468 VSS pins cut off at row ends and fillers.
-* Top setup misses by 50.3 ps at SS after extraction on the fill path from the read-data crossing
-  to `u_core.u_fill`, and `scan_out[5]` misses its output budget. No ECO stage was run on T11.
-* T11 was built on the slice of the first pass. The slice now has its own clock trunk, 94 ps
-  faster on average, so the top's tree and its views have to be built again on the new slice
-  before the top's insertion (607.2 ps on the old slice) and port skew can be judged.
-* The top's clocks: one hub register's port skew (`u_hub1.cand_word`, 80.8 ps against 46.9) and
-  one clock pin at 114 ps of slew (`u_hub3`) at TT.
-* Electrical slew misses (429 to 492 pins) lie on nets that the remaining route violations break.
-* Three signal nets and the PLL's `lock` and `power_down` nets have wires in the PLL keep-out
-  (`make top-check`).
-* The placed density misses by one bin (80.8%) in the rows above the re-rank where the split
-  buffers stand.
+* Setup misses by 222.1 ps at SS: the candidate logic that the placer put in the PLL region pulls
+  two nets of 178 um each down the west channel, where they run on M3. The timing ECO stage
+  (`make top-eco`) added no setup repair there, and its full reroute did not converge (893
+  violations after five passes), so it is not in the chain. `scan_out[5]` misses by 16.9 ps.
+* Four router violations at two ports of slice 2 that lie on adjacent M6 tracks beside a strap.
+* LVS finds 19 shorts. Top wires inside the abstracts' pin openings touch the partitions' own
+  wires there, which the abstract does not show; the openings need the partitions' wires blocked.
+* Static IR: one strip between the read-data SRAMs is fed through a core M5 strap that has no via
+  to M6 (VDD 28.5%). The cause of the missing vias is not found yet.
+* Slew: 270 to 388 pins over, worst on `test_mode`, whose case value keeps every repair off it.
+* Port skew at `u_hub1.cand_word`: 82.4 ps at SS against 46.9 ps.
+* `make top-check`: the port clearance step moved `m_axi_rdata[60]` past `[59]`, and four PLL
+  divider nets turn on M6 over the PLL at their pins. Both are fixed in the flow (ports no longer
+  pass a neighbour; the PLL's LEF blocks M6 to its north edge) and not yet routed.
+* Flat timing fails in function mode (SS -222.1 ps with 3 port budget misses at the south slices'
+  fill inputs and the re-rank's `result_ready`; FF -19.9 ps at one scan input in the re-rank) and
+  passes in capture and shift.
+* The placed density misses by one bin (87.7%) beside the ring, where long-wire buffers stand.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
-  and `make top-check`. On T11: SLVT and scan shift pass (12 chains, 27,021 flops at the top);
-  `top-check`, density, insertion and flat timing fail as above (flat setup -75.3 ps in function mode
-  at SS with 4 port budget misses; FF, capture and shift pass).
+  and `make top-check`. On T15 insertion, SLVT and scan shift (12 chains, 27,021 flops) pass, and
+  `make handoff` built and read back the views of all three levels.
 
 ## Choices made from the first results
 
@@ -135,6 +135,8 @@ Other targets:
 | `make layout-slice`, `make layout-rerank` | a partition through routing, GDS and its timing views |
 | `make top-place`, `make top-route` | the top through global placement and the trial global route (`flow/top/top.mk`) |
 | `make top-cts`, `make top-grt`, `make top-detail`, `make top-layout` | the top through its clock tree and scan chains, global route, detailed route, and fill with the GDS |
+| `make top-eco` | the timing ECO stage on the top's detailed route (`5_3_timing.odb`, outside the chain) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of every level under `build/handoff/LEVEL/` with a manifest, each read back by another tool |
 | `make signoff` | every level from synthesis to GDS, `signoff run` at every level, then the own scripts |
 | `make check-floorplan LEVEL=slice` | the floorplan targets of a placed partition |
 | `make xsim-reset`, `make xsim-capture` | the own Icarus simulations |

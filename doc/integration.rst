@@ -500,7 +500,8 @@ power checks among them. Goals were not judged on T15, whose die is T13's, where
 * The port skew at ``u_hub1.cand_word`` is 82.4 ps at SS against 46.9 ps.
 * ``make top-check`` fails. ``m_axi_rdata[60]`` lies west of ``[59]``, and four PLL divider nets
   turn on M6 over the PLL at its pins. Both are fixed in the flow, where ports no longer pass a
-  neighbour and the PLL's LEF blocks M6 to its north edge, and neither fix has been routed yet.
+  neighbour and the PLL's LEF blocks M6 to its north edge. ``make top-check`` passes on T16, which
+  was routed with both fixes and has not been through a sign-off run.
 * Flat timing fails in func (see Port budgets) and passes in capture and shift.
 * The placed density misses by one bin of 120 (87.7%) beside the ring, where 43 long-wire buffers
   stand.

@@ -387,6 +387,15 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 4 (router)
      -
      - ``top_routing.rst``
+   * - top, T16: pin order held, M6 blocked over the PLL
+     - detailed route and GDS (no sign-off run)
+     - -105.2
+     - -14,757
+     - +13.6
+     - 0
+     - 5 (router)
+     -
+     - ``top_routing.rst``
    * - top, T15 with the timing ECO stage
      - stopped in the ECO's fifth route pass
      - -222.1 before

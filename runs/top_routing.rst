@@ -851,5 +851,10 @@ violations at two ports of slice 2, setup misses by 222.1 ps on nets that the pl
 through the PLL region and the router put on M3 in the channel, LVS finds 19 shorts where top wires
 touch partition wires inside the abstracts' pin openings, and one strip between the read-data SRAMs
 has a core M5 strap without vias to M6. The pin order and PLL keep-out fixes (``c86dd14``,
-``8553d04``) were made after T15 and are not yet judged on a routed layout. A run T16 with them was
-started from the floorplan at the end of this pass.
+``8553d04``) were made after T15. T16 ran with them from the floorplan on the flow of ``c86dd14``,
+which applied the order rule on every edge (``8553d04`` keeps it to the north edge): placed setup
++68.2 ps, global route +0.9 / +15.1 ps with no overflow, 9,868 router violations in the first pass
+and 5 after the seventh (the four at slice 2's ports and one M5 spacing between two blockages at
+the ring's north edge), and -105.2 / +13.6 ps in the flow's final report. ``make top-check`` passes
+on T16 (pin order held, no wire in the PLL keep-out, utilization 51.0%). No sign-off run judged
+T16.

@@ -75,7 +75,9 @@ Figures here come from T15 and its sign-off run (`runs/top_routing.rst`) unless 
 * Port skew at `u_hub1.cand_word`: 82.4 ps at SS against 46.9 ps.
 * `make top-check`: the port clearance step moved `m_axi_rdata[60]` past `[59]`, and four PLL
   divider nets turn on M6 over the PLL at their pins. Both are fixed in the flow (ports no longer
-  pass a neighbour; the PLL's LEF blocks M6 to its north edge) and not yet routed.
+  pass a neighbour; the PLL's LEF blocks M6 to its north edge), and `make top-check` passes on
+  T16, routed with them (5 router violations, setup -105.2 ps in the flow's report), which no
+  sign-off run has judged yet.
 * Flat timing fails in function mode (SS -222.1 ps with 3 port budget misses at the south slices'
   fill inputs and the re-rank's `result_ready`; FF -19.9 ps at one scan input in the re-rank) and
   passes in capture and shift.

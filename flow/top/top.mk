@@ -158,6 +158,7 @@ $(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb flow/common/route.tcl
 
 $(top_results)/6_final.gds: $(top_results)/5_2_route.odb flow/common/finish.tcl flow/top/names.tcl
 	$(call top_stage,flow/common/finish.tcl) FINISH_ECO=$(abspath flow/top/names.tcl)
+	$(top_gds) do-gds
 
 # Timing ECO on the routed database
 #
@@ -168,7 +169,6 @@ $(top_results)/6_final.gds: $(top_results)/5_2_route.odb flow/common/finish.tcl 
 # ECO stays a target of its own (finish it with FINISH_INPUT=5_3_timing.odb).
 $(top_results)/5_3_timing.odb: $(top_results)/5_2_route.odb flow/common/eco_timing.tcl
 	$(call top_stage,flow/common/eco_timing.tcl)
-	$(top_gds) do-gds
 
 # Floorplan targets of the top, final when routed
 top-check:

@@ -856,5 +856,16 @@ which applied the order rule on every edge (``8553d04`` keeps it to the north ed
 +68.2 ps, global route +0.9 / +15.1 ps with no overflow, 9,868 router violations in the first pass
 and 5 after the seventh (the four at slice 2's ports and one M5 spacing between two blockages at
 the ring's north edge), and -105.2 / +13.6 ps in the flow's final report. ``make top-check`` passes
-on T16 (pin order held, no wire in the PLL keep-out, utilization 51.0%). No sign-off run judged
-T16.
+on T16 (pin order held, no wire in the PLL keep-out, utilization 51.0%).
+
+T16 finished without its GDS, because ``c86dd14`` had left the GDS merge on the ECO rule; the rule
+was restored and the GDS written. A sign-off run of the layout checks alone
+(``--only lock,placement,size,structure,equiv,grid,parasitics,electrical,slack,corners,routing,exceptions,constrained,clocks,power,sdc,macros,ir,lvs,levels,goals``,
+its own output folder) passed 14 checks, grid and levels among them. Setup misses by 105.2 ps at SS
+(326 endpoints, ``u_core.u_cand.check_valid`` to ``u_core.u_fill``) and ``scan_out[4]`` by
+17.1 ps; slew is over on 263 to 371 pins (worst 0.70 ns on ``test_mode``); routing has the four
+markers at slice 2's ports and one M5 spacing to the ring's blockage; IR reads VDD 28.1% and VSS
+20.1% at the clock buffers between the read-data SRAMs; the port skew at ``u_hub1`` is 73.8 ps at
+SS. LVS ran alone once the GDS existed and found the same 19 shorts as T15. The deck, the bench checks and the mutants were
+not run on T16, and goals could not be judged without the bench's figures (the die area goal
+passed).

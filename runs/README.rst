@@ -469,7 +469,8 @@ flow of ``96a57ba`` and signed off again with ``signoff run --record``. T12 and 
 adjustment over the slices added. T15 ran the flow of ``0676ca6`` with finishing on its detailed
 route, and its timing ECO ran the stage committed there; the commit after it takes the ECO out of
 the chain again. ``pictures/top_routed.png`` now shows T15
-(``make picture``). The trial placements on the partitions' placed views (grid, split step and
+(``make picture``), ``pictures/top_t16_routed.png`` shows T16, and ``pictures/rerank_routed.png`` now
+shows the re-rank of this rebuild; the slice's rebuild drew the same picture as before. The trial placements on the partitions' placed views (grid, split step and
 padding trials) ran at five threads in a scratch build folder and decided what the records say;
 their databases were not kept.
 

@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
 THREADS ?= 8
+PARTITION_SIGNOFF_THREADS ?= 6
 
 # The platform's list plus the Q-output flops, which have no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
@@ -92,14 +93,21 @@ clean-flow:
 
 # Sign-off of every level, then the own scripts
 #
-# A failing run does not stop the next level, so that every level is
-# judged. The target fails when any run or script fails.
-signoff: layout-slice layout-rerank
+# The partitions are built side by side (4 and 6 threads), and so are
+# their sign-off runs, whose output goes to build/signoff/NAME.log and is
+# printed after both end. A failing run does not stop the next level, so
+# that every level is judged. The target fails when any run or script fails.
+signoff:
+	$(MAKE) -j2 layout-slice layout-rerank
 	$(MAKE) top-layout
-	@status=0; \
-	for level in slice rerank top; do \
-	  signoff run signoff/flurries_$$level.toml -j $(THREADS) || status=1; \
-	done; \
+	@status=0; mkdir -p build/signoff; \
+	signoff run signoff/flurries_slice.toml -j $(PARTITION_SIGNOFF_THREADS) \
+	  >build/signoff/flurries_slice.log 2>&1 & slice=$$!; \
+	signoff run signoff/flurries_rerank.toml -j $(PARTITION_SIGNOFF_THREADS) \
+	  >build/signoff/flurries_rerank.log 2>&1 & rerank=$$!; \
+	wait $$slice || status=1; wait $$rerank || status=1; \
+	cat build/signoff/flurries_slice.log build/signoff/flurries_rerank.log; \
+	signoff run signoff/flurries_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) top-check || status=1; \
 	for level in slice rerank top; do \
 	  $(MAKE) check-vt check-scan check-ir LEVEL=$$level || status=1; \

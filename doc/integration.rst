@@ -431,8 +431,8 @@ Hand-off views
 in another tool. The top's GDS contains the partitions, and the flat timing of the chip needs the
 views of all three levels. The views come from the final routed database in each level's flow
 folder, and the manifest names that database and the commit. Because the block is not signed off,
-the top's views are those of its latest routed run. The views were last built from the slice, the
-re-rank and the top of T15, and all 30 read-backs passed.
+the top's views are those of its latest routed run. The views were last built from the clean
+rebuild of release 1.0 (``doc/release.rst``), and all 30 read-backs passed.
 
 .. list-table::
    :header-rows: 1

@@ -441,6 +441,15 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 1 (router), 1 DRC marker
      - 4,561
      - ``top_routing.rst``
+   * - top, release 1.0 rebuild from a clean clone of ``d891761``
+     - whole sign-off run (SIGNOFF FAIL, 22 passed)
+     - -38.9
+     - -39
+     - +11.8
+     -
+     - 17 routing markers, 1 DRC marker
+     - 4,566
+     - ``../doc/release.rst``
    * - top, T20: top row cut, port register buffers, fanout limit
      - detailed route and GDS (not kept)
      - -30.7
@@ -528,3 +537,8 @@ read its result; ``ce32535`` takes the ECO into the chain and is the flow that r
 The sign-off runs of T18 and T19 ran the layout checks alone with ``--only`` and their own output
 folders; the whole run on T19 with the ECO wrote the top's rows of ``signoff.csv``
 (``--record``). ``pictures/top_routed.png`` now shows T19 with the ECO (``make picture WIDTH=320``).
+
+Release 1.0 was rebuilt by ``make signoff`` from a clean clone of ``d891761`` with an empty build
+folder, at the pinned thread counts, then ``make handoff`` and a ``signoff run --release`` of the
+slice and of the re-rank in their own output folders. Its figures are in ``doc/release.rst`` and
+were not recorded in ``signoff.csv``. The top's rebuild has no committed picture.

@@ -85,7 +85,12 @@ Figures here come from T19 with the timing ECO and its whole sign-off run unless
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
   and `make top-check`. On T19 with the ECO `make check-scan` passes (12 chains, 27,021 flops);
   `make handoff` was not run on it (the slice and the re-rank read back all views with the new LEFs).
-* Release 1.0 (`make signoff` from a clean clone, `--release` runs, `doc/release.rst`) is not done.
+* Release 1.0 (`doc/release.rst`, tag `v1.0`) was rebuilt by `make signoff` from a clean clone of
+  `d891761`. The slice and the re-rank sign off there and pass their `--release` runs. The top's
+  rebuild does not repeat T19 with the ECO (the partitions' clock tree stage ordered the SRAM leaf
+  buffers by object address) and ends SIGNOFF FAIL, with setup -38.9 ps on one output path and one
+  clock pin at 99.1 ps of slew beside the open items above. The top has no `--release` run.
+  `make handoff` on that rebuild read back all 30 views.
 
 ## Choices made from the first results
 

@@ -67,18 +67,21 @@ source $::env(FASTROUTE_TCL)
 if {[info exists ::env(GLOBAL_ROUTE_ADJUSTMENT)]} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
 }
-set block_masters {}
-if {[info exists ::env(ROUTE_OVER_BLOCKS)]} {
-    foreach name $::env(ROUTE_OVER_BLOCKS) {
-        set master [[ord::get_db] findMaster $name]
-        lappend block_masters $master [$master getType]
-        $master setType CORE
+proc with_blocks_as_core {script} {
+    set block_masters {}
+    if {[info exists ::env(ROUTE_OVER_BLOCKS)]} {
+        foreach name $::env(ROUTE_OVER_BLOCKS) {
+            set master [[ord::get_db] findMaster $name]
+            lappend block_masters $master [$master getType]
+            $master setType CORE
+        }
+    }
+    uplevel 1 $script
+    foreach {master type} $block_masters {
+        $master setType $type
     }
 }
-estimate_parasitics -global_routing
-foreach {master type} $block_masters {
-    $master setType $type
-}
+with_blocks_as_core {estimate_parasitics -global_routing}
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $results/5_3_timing_in.spef
 }
@@ -91,6 +94,124 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [[$inst getMaster] getName]
 }
 puts "eco_timing: [dict size $cells] cells recorded"
+
+# Clock the scan ports' registers nearer their clock's mean arrival
+#
+# Sign-off holds the registers on a clock's port paths within 5% of the
+# period (46.9 ps) of the mean arrival at all of the clock's registers, at
+# every corner. The core chains start and end beside the clock root, and on
+# T19 with the ECO both port registers of one chain were clocked 61.9 ps
+# before the mean. Each register that the extracted timing here puts more
+# than port_skew_target before the mean gets buffers on its clock pin, one
+# at a time, until it is within that distance.
+set port_skew_target 20.0
+set port_skew_cell BUFx2_ASAP7_75t_R
+
+# Registers reached from a scan port through buffers and inverters
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+proc is_repeater {inst} {
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {incr inputs}
+        if {[$iterm isOutputSignal]} {incr outputs}
+    }
+    return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}]
+}
+proc port_loads {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            lappend found [$inst getName]
+        } elseif {$depth < 12 && [is_repeater $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[port_loads [$out getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc port_driver {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            return [list [$inst getName]]
+        }
+        if {$depth < 12 && [is_repeater $inst]} {
+            foreach in [$inst getITerms] {
+                if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+                    return [port_driver [$in getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return {}
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[string match {scan_in\[*} [$bterm getName]]} {
+        lappend port_registers {*}[port_loads $net 0]
+    } elseif {[string match {scan_out\[*} [$bterm getName]]} {
+        lappend port_registers {*}[port_driver $net 0]
+    }
+}
+set port_registers [lsort -unique $port_registers]
+
+# Their clock pins as the timer names them, and each clock's mean arrival
+set port_clock_pins {}
+set means [dict create]
+foreach clock [all_clocks] {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set db_inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$db_inst getMaster] isBlock]} continue
+        if {[$db_inst getName] in $port_registers} {
+            lappend port_clock_pins $pin $db_inst [get_name $clock]
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count > 0} {
+        dict set means [get_name $clock] [expr {$sum / $count}]
+    }
+}
+
+# Set up the detailed placer's grid
+#
+# insert_buffer legalizes its buffer, and without the grid it crashed in
+# Opendp::pointOffMacro.
+check_placement
+
+set port_buffers 0
+foreach {clock_pin db_inst clock_name} $port_clock_pins {
+    set mean [dict get $means $clock_name]
+    set first [get_property $clock_pin arrival_max_rise]
+    set arrival $first
+    set added 0
+    while {$arrival < $mean - $port_skew_target && $added < 6} {
+        incr added
+        incr port_buffers
+        insert_buffer -buffer_cell $port_skew_cell -load_pins [list $clock_pin] \
+            -buffer_name eco_port_skew_$port_buffers
+        set arrival [get_property $clock_pin arrival_max_rise]
+    }
+    puts [format "eco_timing: port register %s (%s) clocked at %.1f ps, mean %.1f ps; %d buffers, now %.1f ps" \
+        [$db_inst getName] $clock_name $first $mean $added $arrival]
+}
+puts "eco_timing: [llength $port_registers] scan port registers, $port_buffers clock buffers added"
 
 # Repair slew and capacitance, then setup, then hold
 #
@@ -160,12 +281,43 @@ foreach inst [$block getInsts] {
 }
 puts "eco_timing: $added cells added, $resized resized, $swapped swapped in flavor, [dict size $cells] removed"
 
+# Empty the top row
+#
+# Its VSS rail lies on the die's north edge, where the grid has no vias to
+# the straps (PDN-0195), and hold buffers in that row gave T19 its worst
+# VSS drop (4.81%). The row is removed and its cells are legalized into the
+# rows below with the new cells.
+set top_edge 0
+foreach row [$block getRows] {
+    set top_edge [expr {max($top_edge, [[$row getBBox] yMax])}]
+}
+set top_rows 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] == $top_edge} {
+        odb::dbRow_destroy $row
+        incr top_rows
+    }
+}
+set moved_up 0
+set row_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getBBox] yMax] != $top_edge || [[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        odb::dbInst_destroy $inst
+        incr row_cells
+    } elseif {$inst in $locked} {
+        $inst setPlacementStatus PLACED
+        incr moved_up
+    }
+}
+puts "eco_timing: $top_rows top rows removed with their $row_cells end and tap cells, $moved_up cells to move out of them"
+
 # Legalize the new and resized cells only
 set displacement {}
 if {[info exists ::env(DETAIL_PLACE_MAX_DISPLACEMENT)]} {
     set displacement [list -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)]
 }
-global_route -start_incremental
+with_blocks_as_core {global_route -start_incremental}
 detailed_placement {*}$displacement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -179,6 +331,18 @@ if {[info exists ::env(GLOBAL_ROUTE_ALLOW_CONGESTION)] && $::env(GLOBAL_ROUTE_AL
     set congestion_args -allow_congestion
 }
 global_route -end_incremental {*}$congestion_args -congestion_report_file $reports/5_3_timing_congestion.rpt
+
+# Stop on a signal net without a global route
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided] > 0} {
+    error "eco_timing: [llength $unguided] nets have no global route, first [lrange $unguided 0 9]"
+}
 
 # Remove every signal wire
 #
@@ -195,11 +359,13 @@ foreach net [$block getNets] {
 }
 puts "eco_timing: wires of $destroyed nets removed"
 
-# Route in detail with the flow's settings
+# Route in detail to the router's normal iteration count
+#
+# The detailed route stage stops after DETAILED_ROUTE_END_ITERATION passes
+# (6 at the top). The ECO's route does not: on T19 its one violation left
+# after seven passes (a signal wire over a VSS strap on M7) reached the
+# GDS as a short.
 set route_args {}
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-}
 file delete $reports/5_3_timing_drc.rpt
 detailed_route -output_drc $reports/5_3_timing_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$route_args
 set violations 0
@@ -212,7 +378,14 @@ puts "eco_timing: detailed route ended with $violations violations"
 
 # Stop on unrouted nets
 if {![design_is_routed]} {
-    error "eco_timing: unrouted nets remain"
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    error "eco_timing: unrouted nets remain, [llength $unrouted] without wires, first [lrange $unrouted 0 9]"
 }
 global_connect
 write_db $results/5_3_timing.odb

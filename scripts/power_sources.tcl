@@ -29,13 +29,17 @@ proc m9_straps {net_name} {
 
 # Place the core bumps
 #
-# VDD and VSS bumps stand in rows 50 um apart on every fourth M9 strap of
-# their net (43.2 um), and none lies over the PLL's own straps. A bump is a
-# pad 16 um across, so it feeds its strap at five points 3.6 um apart.
-set pitch_x [expr {round(43.2 * $dbu)}]
-set pitch_y [expr {round(50.0 * $dbu)}]
+# VDD and VSS bumps alternate in a checkerboard of 21.6 um columns and
+# 25 um rows, so each rail has a bump every 43.2 um along a row, offset by
+# half that in the next row. A bump is a pad 16 um across, centred between
+# its neighbours, that feeds the nearest M9 strap of its rail (at most
+# 3.6 um off its centre) at five points 3.6 um apart. None lies over the
+# PLL's own straps.
+set pitch_x [expr {round(21.6 * $dbu)}]
+set pitch_y [expr {round(25.0 * $dbu)}]
 set step_y [expr {round(3.6 * $dbu)}]
 set first_y [expr {[$die yMin] + $pitch_y / 2}]
+set rail_parity [dict create VDD 0 VSS 1]
 foreach net_name {VDD VSS} {
     set bumps {}
     set straps [lsort -integer -index 0 [m9_straps $net_name]]
@@ -45,8 +49,13 @@ foreach net_name {VDD VSS} {
         if {($x1 - $first_x) % $pitch_x != 0} {
             continue
         }
+        set column [expr {($x1 - $first_x) / $pitch_x}]
         set x [expr {($x1 + $x2) / 2}]
         for {set y $first_y} {$y < [$die yMax]} {incr y $pitch_y} {
+            set row [expr {($y - $first_y) / $pitch_y}]
+            if {($column + $row) % 2 != [dict get $rail_parity $net_name]} {
+                continue
+            }
             if {$y - 2 * $step_y < $y1 || $y + 2 * $step_y > $y2} {
                 continue
             }
@@ -57,6 +66,9 @@ foreach net_name {VDD VSS} {
             }
             lappend bumps [join $points {, }]
         }
+    }
+    if {[llength $bumps] == 0} {
+        error "power_sources: no bump site on $net_name"
     }
 
     # Write a bump a line, because the tool's output breaks lines of over 4 kB

@@ -19,16 +19,21 @@ check-insertion:
 	$(check_inputs) timeout 1800 sta -no_init -no_splash -threads 2 -exit scripts/check_insertion.tcl
 
 # One session for each mode and corner
+#
+# SLICE_SPEF, RERANK_SPEF or TOP_SPEF replaces a level's parasitics.
 check-flat:
 	@mkdir -p $(CHECKS)/flat/$(LEVEL)
-	@status=0; for mode in func capture shift; do for corner in SS FF; do \
+	@status=0; for mode in func capture shift; do for corner in SS TT FF; do \
 	  echo "flat_timing: $(LEVEL) $$mode $$corner"; \
-	  $(check_inputs) CHECK_MODE=$$mode CHECK_CORNER=$$corner timeout 1800 \
-	    sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl \
-	    > $(CHECKS)/flat/$(LEVEL)/$$mode.$$corner.log 2>&1; \
-	  grep -E "^flat_timing: (RESULT|budget|FAIL|PASS)" $(CHECKS)/flat/$(LEVEL)/$$mode.$$corner.log \
-	    || echo "flat_timing: FAIL, $$mode $$corner did not finish"; \
-	  grep -q "^flat_timing: PASS" $(CHECKS)/flat/$(LEVEL)/$$mode.$$corner.log || status=1; \
+	  log=$(CHECKS)/flat/$(LEVEL)/$$mode.$$corner.log; \
+	  report=$(CHECKS)/flat/$(LEVEL)/$$mode.$$corner.rpt; \
+	  rm -f $$log $$report; \
+	  $(check_inputs) $(foreach name,SLICE RERANK TOP,$(if $($(name)_SPEF),CHECK_$(name)_SPEF=$($(name)_SPEF))) \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$$report timeout 1800 \
+	    sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	  grep -E "^flat_timing: (scan_en|RESULT|budget|worst paths|FAIL|PASS)" $$log \
+	    || echo "flat_timing: FAIL, $$mode $$corner did not finish (see $$log)"; \
+	  grep -q "^flat_timing: PASS" $$log || status=1; \
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "flat_timing: PASS, $(LEVEL) in every mode and corner"; \
 	else echo "flat_timing: FAIL, $(LEVEL)"; exit 1; fi

@@ -1,12 +1,44 @@
 # Flat timing of one mode and corner
 
 set check_script flat_timing
-source [file dirname [info script]]/read_levels.tcl
 
-set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
-if {$mode ni {func capture shift}} {
-    fail $check_script "CHECK_MODE must be func, capture or shift, not '$mode'"
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
 }
+
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
+proc note {text} {
+    set channel [open $::report a]
+    puts $channel $text
+    close $channel
+}
+
+# Open the report
+set mode [setting CHECK_MODE func]
+set report [setting CHECK_REPORT ""]
+if {$mode ni {func capture shift}} {
+    puts "$check_script: FAIL, CHECK_MODE must be func, capture or shift, not '$mode'"
+    exit 1
+}
+if {$report eq "" || [catch {open $report w} channel]} {
+    puts "$check_script: FAIL, cannot write the report '$report' (CHECK_REPORT)"
+    exit 1
+}
+puts $channel "Flat timing in mode $mode"
+close $channel
+
+# Read and link the levels with their parasitics
+source [file dirname [info script]]/read_levels.tcl
+note "Level $check_level at $check_corner"
+note "Netlists: [join $netlists {, }]"
+note "Parasitics: [join [dict values $parasitics] {, }]"
+note "Liberty: [join $liberty {, }]"
 
 # Constrain the mode with a built tree
 set ::SIGNOFF_MODE $mode
@@ -24,18 +56,48 @@ set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 foreach value [list $setup_wns $hold_wns] {
-    if {![string is double -strict $value] || abs($value) > 1e6} {
+    if {![finite $value]} {
         fail $check_script "no constrained path in mode $mode"
     }
 }
 
-# Report the worst paths
-puts "$check_script: worst setup endpoints"
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
-puts "$check_script: worst hold endpoints"
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -fields {slew cap fanout} -digits 1
+# Check the mode's scan enable at every scan flop
+#
+# The mode's case value on scan_en must reach the scan enable of every
+# scan flop through the partitions' pins, or the flat session would time
+# another mode than the one it names.
+set scan_en_value [expr {$mode eq "shift" ? 1 : 0}]
+set enables 0
+set wrong {}
+foreach instance [get_cells -hierarchical -quiet -filter {ref_name =~ SDF*}] {
+    set pin [get_pins -quiet [get_full_name $instance]/SE]
+    if {[llength $pin] != 1} {
+        fail $check_script "scan flop [get_full_name $instance] has no SE pin"
+    }
+    incr enables
+    if {[sta::pin_sim_logic_value $pin] ne $scan_en_value} {
+        lappend wrong [get_full_name $pin]
+    }
+}
+set line "scan_en $scan_en_value at [expr {$enables - [llength $wrong]}] of $enables scan flop enables"
+puts "$check_script: $line"
+note "Constraints: $constraints in mode $mode, $line"
+if {$enables == 0} {
+    fail $check_script "no scan flop found"
+}
+if {[llength $wrong] > 0} {
+    fail $check_script "scan_en is not $scan_en_value at [llength $wrong] scan flop enables, first [lindex $wrong 0]"
+}
+
+# Report the worst paths of every group
+set path_fields {input_pin slew capacitance fanout}
+foreach {delay title} {max setup min hold} {
+    note "\nWorst $title endpoints of each path group"
+    report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 >> $report
+    note "\nWorst $title paths of each path group"
+    report_checks -path_delay $delay -group_path_count 2 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields $path_fields -digits 1 >> $report
+}
 
 # Compare the partitions' port budgets with the flat arrivals
 #
@@ -50,10 +112,6 @@ report_checks -path_delay min -fields {slew cap fanout} -digits 1
 # the required time is the late arrival plus the slack of the tighter
 # transition. Both include the partition's own wire between the pin and
 # the cell next to it, so they read slightly high.
-proc finite {value} {
-    return [expr {[string is double -strict $value] && abs($value) < 1e6}]
-}
-
 set budget_misses 0
 if {$check_level eq "top" && $mode eq "func"} {
     set period [get_property [get_clocks clk_core] period]
@@ -66,8 +124,8 @@ if {$check_level eq "top" && $mode eq "func"} {
     set budgets {slice 500.0 rerank 400.0}
     foreach partition [dict keys $budgets] {
         set variable CHECK_[string toupper $partition]_BUDGET
-        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-            set value $::env($variable)
+        set value [setting $variable ""]
+        if {$value ne ""} {
             if {![finite $value] || $value <= 0 || $value > [dict get $budgets $partition]} {
                 fail $check_script "$variable must be above 0 and at most [dict get $budgets $partition] ps, not '$value'"
             }
@@ -108,8 +166,8 @@ if {$check_level eq "top" && $mode eq "func"} {
         set mean [expr {[dict get $latency_sum $name] / [dict get $latency_count $name]}]
 
         # Time every port at the leaf pins of its inner net
-        set worst_input {-1e9 none}
-        set worst_output {-1e9 none}
+        set worst_input {-1e9 none {}}
+        set worst_output {-1e9 none {}}
         set timed_inputs 0
         set timed_outputs 0
         foreach pin [get_pins -of_objects $instance] {
@@ -126,6 +184,8 @@ if {$check_level eq "top" && $mode eq "func"} {
             set direction [get_property $pin direction]
             set late -1e9
             set required 1e9
+            set late_leaf {}
+            set required_leaf {}
             foreach leaf [get_pins -quiet -of_objects [$term net]] {
                 if {![$leaf is_leaf]} {
                     continue
@@ -135,6 +195,7 @@ if {$check_level eq "top" && $mode eq "func"} {
                         set arrival [get_property $leaf arrival_max_$transition]
                         if {[finite $arrival] && $arrival > $late} {
                             set late $arrival
+                            set late_leaf $leaf
                         }
                     }
                 } elseif {$direction eq "output" && [$leaf is_driver]} {
@@ -143,6 +204,7 @@ if {$check_level eq "top" && $mode eq "func"} {
                         set slack [get_property $leaf slack_max_$transition]
                         if {[finite $arrival] && [finite $slack] && $arrival + $slack < $required} {
                             set required [expr {$arrival + $slack}]
+                            set required_leaf $leaf
                         }
                     }
                 }
@@ -151,18 +213,18 @@ if {$check_level eq "top" && $mode eq "func"} {
                 incr timed_inputs
                 set used [expr {$late - $mean}]
                 if {$used > [lindex $worst_input 0]} {
-                    set worst_input [list $used $port]
+                    set worst_input [list $used $port $late_leaf]
                 }
             } elseif {$direction eq "output" && $required < 1e9} {
                 incr timed_outputs
                 set used [expr {$period + $mean - $uncertainty - $required}]
                 if {$used > [lindex $worst_output 0]} {
-                    set worst_output [list $used $port]
+                    set worst_output [list $used $port $required_leaf]
                 }
             }
         }
 
-        # Judge the worst input and output
+        # Judge the worst input and output, and report the path behind each
         foreach direction {input output} worst [list $worst_input $worst_output] timed [list $timed_inputs $timed_outputs] {
             set verdict ok
             if {$timed == 0} {
@@ -173,13 +235,21 @@ if {$check_level eq "top" && $mode eq "func"} {
                 set verdict MISS
                 incr budget_misses
             }
-            puts [format "%s: budget %-8s %-6s %6.1f ps of %5.1f at %s (%d timed ports, mean clock %.1f ps) %s" \
+            set line [format "%s: budget %-8s %-6s %6.1f ps of %5.1f at %s (%d timed ports, mean clock %.1f ps) %s" \
                 $check_script $name $direction [lindex $worst 0] $budget [lindex $worst 1] $timed $mean $verdict]
+            puts $line
+            if {$timed > 0} {
+                set leaf [lindex $worst 2]
+                note "\nPath behind the $direction budget of $name at [lindex $worst 1] (leaf pin [get_full_name $leaf])"
+                note [string map {"flat_timing: " ""} $line]
+                report_checks -path_delay max -through $leaf -format full_clock_expanded -fields $path_fields -digits 1 >> $report
+            }
         }
     }
 }
 
 # Verdict
+puts "$check_script: worst paths in $report"
 puts [format "%s: RESULT %s %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f budget_misses %d" \
     $check_script $check_level $mode $check_corner $setup_wns $setup_tns $hold_wns $hold_tns $budget_misses]
 if {$setup_wns < 0 || $hold_wns < 0 || $budget_misses > 0} {

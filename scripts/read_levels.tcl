@@ -1,6 +1,6 @@
 # Read a level for OpenSTA
 
-# CHECK_LEVEL names the level and CHECK_CORNER the corner (SS or FF). The
+# CHECK_LEVEL names the level and CHECK_CORNER the corner (SS, TT or FF). The
 # netlists and parasitics come from CHECK_SLICE_NETLIST, CHECK_SLICE_SPEF,
 # CHECK_RERANK_NETLIST, CHECK_RERANK_SPEF, CHECK_TOP_NETLIST and
 # CHECK_TOP_SPEF. A missing file stops the session with exit code 1.
@@ -25,8 +25,8 @@ set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER)
 if {$check_level ni {slice rerank top}} {
     fail $check_script "CHECK_LEVEL must be slice, rerank or top, not '$check_level'"
 }
-if {$check_corner ni {SS FF}} {
-    fail $check_script "CHECK_CORNER must be SS or FF, not '$check_corner'"
+if {$check_corner ni {SS TT FF}} {
+    fail $check_script "CHECK_CORNER must be SS, TT or FF, not '$check_corner'"
 }
 
 # Collect the netlists and parasitics
@@ -66,8 +66,7 @@ foreach vt {RVT LVT SLVT} {
 foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeram_256x64 fakeregfile_128x64} {
     lappend liberty $nldm/$macro.lib
 }
-set pll_view [dict get {SS ss FF ff} $check_corner]
-lappend liberty $repository/views/cluster_pll_$pll_view.lib
+lappend liberty $repository/views/cluster_pll_[string tolower $check_corner].lib
 foreach file $liberty {
     if {![file readable $file]} {
         fail $check_script "cannot read $file"
@@ -91,7 +90,7 @@ link_design flurries_$check_level
 # Annotate the parasitics, each partition's under every instance of it
 #
 # ORFS writes one SPEF for the single RC set of the kit, so the same file
-# serves both corners.
+# serves every corner.
 proc annotate {file args} {
     puts "$::check_script: reading $file $args"
     set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]

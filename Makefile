@@ -112,7 +112,8 @@ signoff:
 	for level in slice rerank top; do \
 	  $(MAKE) check-vt check-scan check-ir LEVEL=$$level || status=1; \
 	done; \
-	$(MAKE) check-insertion check-flat LEVEL=top || status=1; \
+	$(MAKE) check-insertion LEVEL=top || status=1; \
+	$(MAKE) check-flat LEVEL=top || status=1; \
 	$(MAKE) xsim-reset || status=1; \
 	exit $$status
 

@@ -283,10 +283,11 @@ Power
 
 ``VDD`` and ``VSS`` run as a mesh on M8 (horizontal) and M9 (vertical), 1.6 um wide every 10.8 um
 for each rail, down through M7 straps to each partition's M6 straps. The M9 straps are the block's
-``VDD`` and ``VSS`` pins. The IR analysis feeds them from bumps in rows 50 um apart (y 25 to 275 um)
-on every fourth M9 strap of each rail (43.2 um apart), with none over the PLL and its ring. Each
-bump is taken as a pad 16 um across that feeds its strap at five points. Your bump map must give
-each rail at least this density. The static IR limit is 2% per rail, ``VDDA``
+``VDD`` and ``VSS`` pins. The IR analysis feeds them from a checkerboard of bumps, 21.6 um columns
+and 25 um rows alternating between the rails (y 12.5 to 287.5 um), so each rail has a bump every
+43.2 um along a row, with none over the PLL and its ring. Each bump is taken as a pad 16 um across
+that feeds the nearest M9 strap of its rail at five points. Your bump map must give each rail at
+least this density. The static IR limit is 2% per rail, ``VDDA``
 included, split 0.6% to each partition and 1.4% to the top, and it excludes any drop above the
 block's bumps. The SRAMs are counted at fixed powers (specification, section Power).
 
@@ -311,19 +312,18 @@ block's bumps. The SRAMs are counted at fixed powers (specification, section Pow
      - re-rank sign-off (SIGNOFF PASS)
    * - top
      - ``VDD``, ``VSS``
-     - 350.7 mW for the whole block at TT, the partitions and SRAMs included (estimate). The top's
-       own cells take 22 mW of it.
-     - 28.5% / 19.7% against 1.4% at a clock buffer between the read-data SRAMs, whose core M5
-       strap has no via to M6 there (estimate)
-     - T15 sign-off
+     - 350.1 mW for the whole block at TT, the partitions and SRAMs included (estimate)
+     - 2.77% / 4.04% against 1.4%, at the stream-in and read-data crossing SRAMs in the north band
+       (estimate)
+     - T21b sign-off (layout checks)
    * - PLL
      - ``VDDA``, ``VSSA``
      - 2.5 mW (requirement)
-     - within 1.4%. The drop was not recorded for T15.
-     - T15 sign-off
+     - within 1.4%
+     - T21b sign-off (layout checks)
 
 The partition figures come from ``runs/partition_routing.rst`` and the top's from the sign-off run
-of T15. T11's 67.7 mW, unlike T15's figure, did not count the partitions. No figure yet gives the
+of T21b (``runs/top_routing.rst``). T11's 67.7 mW did not count the partitions. No figure yet gives the
 drop of the two levels together.
 
 
@@ -481,25 +481,22 @@ The PLL's LEF, Liberty and simulation model are in ``views/`` and ``models/``.
 Open items
 ==========
 
-These come from the README, section Open, and from ``signoff/pending``. Figures are from T19 with
-the timing ECO and its whole sign-off run (SIGNOFF OPEN, 23 passed), unless named otherwise. Setup
-and hold are met in every mode and corner (+16.9 / +13.9 ps), and the bench, coverage, mutants,
-equivalence, gate-level simulation, crossings, grid, levels, goals and power checks pass.
+These come from the README, section Open, and from ``signoff/pending``. Figures are from T21b and
+its sign-off run of the layout checks, unless named otherwise. Setup and hold are met in every mode
+and corner (+16.5 / +10.9 ps), and routing, LVS and the port skew pass. The clean rebuild of release
+1.0 ends SIGNOFF FAIL at the top (``doc/release.rst``).
 
-* One wire of the ECO's route, ``net7944``, lies 2 nm over a ``VSS`` strap on M7 in the east
-  channel. It gives one routing short, one LVS short and the one DRC marker beyond the stock
-  classes (M7.AUX.3). Treat ``VSS`` isolation from signals as unproven until it is removed.
-* Slew is over its limit on 10 to 13 pins at the far ends of nets that cross the re-rank on M7
-  (0.34 to 0.39 ns, one 0.58 ns), against 0.32 ns.
-* The port registers of the core scan chain (``scan_in[10]``, ``scan_out[10]``) are clocked 61.9 ps
-  before the mean of the core registers, against 46.9 ps.
-* Static IR is 3.46% on ``VDD`` (a clock buffer between the read-data SRAMs) and 4.81% on ``VSS``
-  (hold buffers in the column's top row, whose ``VSS`` rail lies on the die's north edge), against
-  1.4%. ``VDDA`` and ``VSSA`` pass.
-* ``make check-insertion`` finds 602.0 ps at slice 0 against 595 ps (estimate). ``make top-check``
-  holds the pin order and the PLL keep-out and misses utilization (50.2% against 54%).
-* Flat timing fails in func at SS (see Port budgets, figures of T15) and passes at FF and in
-  capture and shift. On T19 it reads -35.5 ps at a scan input of slice 2 that func mode does not
-  use, with port budget misses at the reset inputs of slices 1 and 3 (525 and 570 ps of 500) and
-  the re-rank's ``result_ready`` (414 of 400) and ``bound_valid`` (569 of 400).
+* Slew is over its limit on 4 pins at SS and TT (0.37 to 0.40 ns) and 1 at FF, at the far ends of
+  nets that cross the re-rank between the north band and the south pair bank, against 0.32 ns.
+* Static IR is 2.77% on ``VDD`` and 4.04% on ``VSS`` at the crossing SRAMs in the north band,
+  against 1.4%, with the bump checkerboard of section Power. ``VDDA`` and ``VSSA`` pass.
+* The deck was not run on T21b.
+* ``make check-insertion`` finds 601.7 ps at slice 0 against 595 ps (estimate), because the clock
+  mux and the start gate stand 47 um apart. ``make top-check`` holds the pin order and the PLL
+  keep-out and misses utilization (50.2% against 54%).
+* Flat timing fails in func at SS (-44.1 ps at slice 2's first scan flop from ``scan_in[4]`` and
+  -27.5 ps on the reset path into slice 3) with port budget misses at the reset inputs of slices 1
+  and 3 (526 and 572 ps of 500) and the re-rank's ``result_ready`` (410 of 400) and ``bound_valid``
+  (566 of 400, and 404 at TT). It passes at FF and in capture and shift. The partitions' timing
+  views read about 80 ps optimistic on these paths (``runs/flat_timing.rst``).
 * The placement has one bin of 120 at 83.4%, between the read-data SRAMs.

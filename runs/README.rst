@@ -441,6 +441,33 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 1 (router), 1 DRC marker
      - 4,561
      - ``top_routing.rst``
+   * - top, T21: T19's route, ECO with port clock buffers, top row removed, placement estimate
+     - layout checks of sign-off
+     - +17.8
+     - 0
+     - +11.8
+     -
+     - 0 (router)
+     - 4,562
+     - ``top_routing.rst``
+   * - top, T21b: as T21 with the global-route estimate (layout of record)
+     - layout checks of sign-off
+     - +16.5
+     - 0
+     - +10.9
+     -
+     - 0 (router)
+     - 4,562
+     - ``top_routing.rst``
+   * - top, T22: T21b's ECO stage on the release rebuild's route
+     - ECO's detailed route, stopped
+     -
+     -
+     -
+     -
+     - 8 (router, pass 60)
+     -
+     - ``top_routing.rst``
    * - top, release 1.0 rebuild from a clean clone of ``d891761``
      - whole sign-off run (SIGNOFF FAIL, 22 passed)
      - -38.9
@@ -542,3 +569,11 @@ Release 1.0 was rebuilt by ``make signoff`` from a clean clone of ``d891761`` wi
 folder, at the pinned thread counts, then ``make handoff`` and a ``signoff run --release`` of the
 slice and of the re-rank in their own output folders. Its figures are in ``doc/release.rst`` and
 were not recorded in ``signoff.csv``. The top's rebuild has no committed picture.
+
+T21 and T21b ran the ECO stage of this pass on T19's detailed route at eight threads, each in a
+scratch build folder with T19's partition views, and T21b is the layout of record. T22 ran the same
+stage on the release rebuild's top with that rebuild's partitions and was stopped in its detailed
+route. The layout checks of T21 and T21b ran with ``--only`` in their own output folders, and their
+figures were not recorded in ``signoff.csv``. ``make check-insertion``, ``check-flat``,
+``top-check`` and ``check-vt`` ran on T21b. ``pictures/top_routed.png`` now shows T21b
+(``make picture WIDTH=320``). The bump map was compared on T19 with the ECO by ``--only ir`` runs.

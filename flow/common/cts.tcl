@@ -57,7 +57,18 @@ foreach inst [$block getInsts] {
     lappend sinks [$inst findITerm CLK]
 }
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set macro_insts [lsort -unique [lmap pin $macro_pins {$pin getInst}]]
+
+# Keep the database's order of the SRAMs
+#
+# A sort of the instance handles orders them by memory address, which
+# changed from run to run, so the leaf buffers were made in another order
+# and the stage did not repeat.
+set macro_insts {}
+foreach pin $macro_pins {
+    if {[$pin getInst] ni $macro_insts} {
+        lappend macro_insts [$pin getInst]
+    }
+}
 foreach macro $macro_insts {
     set pins {}
     foreach pin $macro_pins {

@@ -426,7 +426,12 @@ proc fence_settle {} {
             incr settled
             lappend next {*}$neighbours
         }
-        set pending [lsort -unique $next]
+        set pending {}
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $next] {
+            if {$inst ni $pending} {
+                lappend pending $inst
+            }
+        }
     }
     puts "fences: $settled gates brought back into the PLL region"
 }

@@ -96,7 +96,9 @@ Figures here come from T21b and its sign-off run of the layout checks unless nam
   clock pin at 99.1 ps of slew beside the open items above. The top has no `--release` run.
   `make handoff` on that rebuild read back all 30 views. After the release, the clock tree stage
   keeps the database's order and the top's fence settling sorts by name, and `make signoff` runs
-  `check-flat` even when `check-insertion` fails. No rebuild has run with these changes.
+  `check-flat` even when `check-insertion` fails. The slice's clock tree stage with the new order,
+  run twice on its placement at four threads, wrote identical databases; no full rebuild has run
+  with these changes.
 
 ## Choices made from the first results
 

@@ -568,7 +568,10 @@ folders; the whole run on T19 with the ECO wrote the top's rows of ``signoff.csv
 Release 1.0 was rebuilt by ``make signoff`` from a clean clone of ``d891761`` with an empty build
 folder, at the pinned thread counts, then ``make handoff`` and a ``signoff run --release`` of the
 slice and of the re-rank in their own output folders. Its figures are in ``doc/release.rst`` and
-were not recorded in ``signoff.csv``. The top's rebuild has no committed picture.
+were not recorded in ``signoff.csv``. The rebuild's routed levels are drawn in
+``pictures/release_slice_routed.png``, ``release_rerank_routed.png`` (220 px) and
+``release_top_routed.png`` (``make picture WIDTH=320`` on the clone's final databases, drawn after
+the release).
 
 T21 and T21b ran the ECO stage of this pass on T19's detailed route at eight threads, each in a
 scratch build folder with T19's partition views, and T21b is the layout of record. T22 ran the same

@@ -37,6 +37,7 @@ step model python3 model/test_model.py
 step xsim-reset make --no-print-directory xsim-reset
 step xsim-capture make --no-print-directory xsim-capture
 step port-checks make --no-print-directory port-checks
+step view-budget tclsh tests/view_budget_test.tcl
 
 # check the bench, coverage of the draw and mutants of every level side by side
 echo "== function checks of the three levels, side by side"

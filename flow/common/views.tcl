@@ -42,8 +42,13 @@ read_spef $results/6_final.spef
 # the same view.
 unset_case_analysis [get_ports scan_en]
 
-# Write the timing model
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# Write the timing model at the input slew budget
+#
+# Setup values at VIEW_INPUT_SLEW on every data input, hold values at an
+# ideal slew, and that slew as each data input's limit
+# (flow/common/view_budget.tcl).
+source flow/common/view_budget.tcl
+write_budgeted_model ${design}_$corner $design $views/${design}_$corner.lib $::env(VIEW_INPUT_SLEW)
 puts "views: $views/${design}_$corner.lib"
 
 # Write the abstract once

@@ -8,6 +8,12 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard rtl/rerank/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
 export SDC_FILE = constraints/flurries_rerank.sdc
 
+# Input slew budget of the timing views (ps)
+#
+# The views give setup values at this slew on every data input and carry it
+# as the inputs' limit, which the top has to meet (flow/common/view_budget.tcl).
+export VIEW_INPUT_SLEW = 200
+
 # SRAM views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef

@@ -70,8 +70,12 @@ if {$placed} {
 # Write the views
 #
 # The model must not hold the source latency of the partition's clock port.
+# Setup values are written at the input slew budget and hold values at an
+# ideal slew (flow/common/view_budget.tcl).
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $results/${view_name}_${corner}.lib
+source flow/common/view_budget.tcl
+write_budgeted_model ${view_name}_${corner} [$block getName] $results/${view_name}_${corner}.lib \
+    $::env(VIEW_INPUT_SLEW)
 puts "abstract: wrote $results/${view_name}_${corner}.lib"
 
 if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {

@@ -184,3 +184,23 @@ set_max_delay $crossing_bound -from [get_pins u_pll/lock]
 
 # Lock is retimed by the synchronizers, so it needs no hold check.
 set_false_path -hold -from [get_pins u_pll/lock]
+
+# Scan data in function mode
+#
+# With scan_en held at 0 a scan flop's SI input selects nothing, and the
+# partitions' scan_in pins reach only their chains' SI inputs. Sign-off's
+# equivalence check proves it for the layout: with scan_en = 0 the next state
+# of every register equals that of the synthesized netlist, which has no
+# scan connection. The chain links are therefore not setup paths in func.
+# They keep their setup check in shift and capture and their hold check in
+# every mode.
+if {$mode eq "func"} {
+    set scan_data_pins {}
+    foreach pin [all_registers -data_pins] {
+        set name [get_full_name $pin]
+        if {[string match */SI $name] || [string match {*/scan_in\[*\]} $name]} {
+            lappend scan_data_pins $pin
+        }
+    }
+    set_false_path -setup -to $scan_data_pins
+}

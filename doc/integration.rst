@@ -312,18 +312,18 @@ block's bumps. The SRAMs are counted at fixed powers (specification, section Pow
      - re-rank sign-off (SIGNOFF PASS)
    * - top
      - ``VDD``, ``VSS``
-     - 350.1 mW for the whole block at TT, the partitions and SRAMs included (estimate)
-     - 2.77% / 4.04% against 1.4%, at the stream-in and read-data crossing SRAMs in the north band
+     - 350.8 mW for the whole block at TT, the partitions and SRAMs included (estimate)
+     - 2.78% / 4.05% against 1.4%, at the stream-in and read-data crossing SRAMs in the north band
        (estimate)
-     - T21b sign-off (layout checks)
+     - T25a whole sign-off run
    * - PLL
      - ``VDDA``, ``VSSA``
      - 2.5 mW (requirement)
      - within 1.4%
-     - T21b sign-off (layout checks)
+     - T25a whole sign-off run
 
-The partition figures come from ``runs/partition_routing.rst`` and the top's from the sign-off run
-of T21b (``runs/top_routing.rst``). T11's 67.7 mW did not count the partitions. No figure yet gives the
+The partition figures come from ``runs/partition_routing.rst`` and the top's from the whole sign-off
+run of T25a (``runs/top_routing.rst``). T11's 67.7 mW did not count the partitions. No figure yet gives the
 drop of the two levels together.
 
 
@@ -481,22 +481,24 @@ The PLL's LEF, Liberty and simulation model are in ``views/`` and ``models/``.
 Open items
 ==========
 
-These come from the README, section Open, and from ``signoff/pending``. Figures are from T21b and
-its sign-off run of the layout checks, unless named otherwise. Setup and hold are met in every mode
-and corner (+16.5 / +10.9 ps), and routing, LVS and the port skew pass. The clean rebuild of release
-1.0 ends SIGNOFF FAIL at the top (``doc/release.rst``).
+These come from the README, section Open, and from ``signoff/pending``. Figures are from T25a and
+its whole sign-off run (SIGNOFF FAIL, 26 passed), unless named otherwise. Setup and hold are met in
+every mode and corner (+20.2 / +13.8 ps), and routing, LVS, the port skew, the bench and the
+equivalence pass. The clean rebuild of release 1.0 ends SIGNOFF FAIL at the top
+(``doc/release.rst``).
 
-* Slew is over its limit on 4 pins at SS and TT (0.37 to 0.40 ns) and 1 at FF, at the far ends of
-  nets that cross the re-rank between the north band and the south pair bank, against 0.32 ns.
-* Static IR is 2.77% on ``VDD`` and 4.04% on ``VSS`` at the crossing SRAMs in the north band,
+* The deck finds 2 markers of M7.W.3 on the twice-wide M7 of nets that the ECO stage widened.
+* Slew is over its limit on 10 pins at SS, 6 at TT and 1 at FF: six far ends of 175 um crossings
+  of the re-rank (0.36 to 0.39 ns against 0.32 ns), the re-rank's ``scan_in[0]`` (0.28 ns) and
+  three slice ``fill_data`` pins (0.203 to 0.209 ns) against the partitions' 200 ps input budget.
+* Static IR is 2.78% on ``VDD`` and 4.05% on ``VSS`` at the crossing SRAMs in the north band,
   against 1.4%, with the bump checkerboard of section Power. ``VDDA`` and ``VSSA`` pass.
-* The deck was not run on T21b.
-* ``make check-insertion`` finds 601.7 ps at slice 0 against 595 ps (estimate), because the clock
-  mux and the start gate stand 47 um apart. ``make top-check`` holds the pin order and the PLL
-  keep-out and misses utilization (50.2% against 54%).
-* Flat timing fails in func at SS (-44.1 ps at slice 2's first scan flop from ``scan_in[4]`` and
-  -27.5 ps on the reset path into slice 3) with port budget misses at the reset inputs of slices 1
-  and 3 (526 and 572 ps of 500) and the re-rank's ``result_ready`` (410 of 400) and ``bound_valid``
-  (566 of 400, and 404 at TT). It passes at FF and in capture and shift. The partitions' timing
-  views read about 80 ps optimistic on these paths (``runs/flat_timing.rst``).
+* ``make check-insertion`` passes (563.9 ps in slice 0 against 595 ps, estimate), as do
+  ``make top-check`` (utilization 51.8%), ``check-vt`` and ``check-scan``.
+* Flat timing meets setup and hold in every mode and corner and fails only on the re-rank's port
+  budgets: ``result_ready`` (414.0 of 400 ps) and ``bound_valid`` (575.0 of 400 ps at SS, 411.4 at
+  TT), most of which lies inside the re-rank (``runs/flat_timing.rst``).
+* The partitions' timing views give setup at a 200 ps input slew and carry that limit on every data
+  input; the chip must hold the same transition at the hand-off views' inputs
+  (``runs/view_budget.rst``).
 * The placement has one bin of 120 at 83.4%, between the read-data SRAMs.

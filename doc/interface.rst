@@ -632,6 +632,12 @@ The slice and re-rank partitions are hardened blocks inside the top. Their clock
 ``clk_core`` and their reset ``rst_n`` is synchronous and active low, registered once in the top.
 Every partition output is driven from a register.
 
+The top delivers every partition data input with at most 200 ps of transition at each corner. The
+partitions' timing views give their setup values at that transition and their hold values at an
+ideal edge, and carry 200 ps as each data input's ``max_transition``, so that the top's repair and
+sign-off hold the top to it (``flow/common/view_budget.tcl``, ``runs/view_budget.rst``). The
+partitions' own sign-off times their inputs from a BUFx4 edge, not at the budget.
+
 Slice
 -----
 

@@ -468,6 +468,42 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 8 (router, pass 60)
      -
      - ``top_routing.rst``
+   * - top, T24: T19's route, ECO with the clock root and driver sizing, 200 ps views
+     - layout checks of sign-off
+     - -7.4
+     - -7
+     - +13.4
+     -
+     - 0 (router)
+     -
+     - ``top_routing.rst``
+   * - top, T24b: a second ECO round on T24
+     - ECO stage's own report
+     - -20.4
+     - -20
+     - +14.4
+     -
+     - 0 (router)
+     -
+     - ``top_routing.rst``
+   * - top, T25a: T24's stage with a 15% slew margin and M7 widening (layout of record)
+     - whole sign-off run (SIGNOFF FAIL, 26 passed)
+     - +20.2
+     - 0
+     - +13.8
+     -
+     - 0 (router), 2 DRC markers
+     - 4,790
+     - ``top_routing.rst``
+   * - top, T26: T25a's stage with the sizing of long nets' drivers
+     - ECO stage's own report
+     - +25.1
+     - 0
+     - +14.0
+     -
+     - 0 (router)
+     -
+     - ``top_routing.rst``
    * - top, release 1.0 rebuild from a clean clone of ``d891761``
      - whole sign-off run (SIGNOFF FAIL, 22 passed)
      - -38.9
@@ -580,3 +616,11 @@ route. The layout checks of T21 and T21b ran with ``--only`` in their own output
 figures were not recorded in ``signoff.csv``. ``make check-insertion``, ``check-flat``,
 ``top-check`` and ``check-vt`` ran on T21b. ``pictures/top_routed.png`` now shows T21b
 (``make picture WIDTH=320``). The bump map was compared on T19 with the ECO by ``--only ir`` runs.
+
+T23 to T26 ran the ECO stage of this pass on T19's detailed route at eight threads, each in a
+scratch build folder, with the partitions' views written again at the 200 ps input slew budget
+(T23 alone read the old views). T25a's whole sign-off run wrote the top's rows of ``signoff.csv``
+(``--record``); T24's layout checks ran with ``--only`` in their own output folder. ``make
+check-insertion``, ``check-flat``, ``top-check``, ``check-vt`` and ``check-scan`` ran on T25a, and
+``check-insertion`` and ``check-flat`` on T24. ``pictures/top_routed.png`` now shows T25a
+(``make picture WIDTH=320``).

@@ -327,3 +327,51 @@ path into slice 3's ``fill_valid_q``. The budget misses are slice 1 and 3 ``rst_
 572.4 of 500 ps), the re-rank's ``result_ready`` (410.2 of 400) and ``bound_valid`` (565.9 of 400)
 at SS, and ``bound_valid`` (404.3 of 400) at TT. Function mode at TT (+72.2 / +22.7 ps) and FF
 (+143.0 / +13.4 ps) and both test modes at every corner pass their slack checks.
+
+T24 and T25a
+------------
+
+The same rule ran on T24 and T25a (``runs/top_routing.rst``), both on the constraints of this pass,
+which take the scan chain links out of setup timing in function mode (``constraints/flurries_top.sdc``,
+section Scan data in function mode). The 200 ps input slew budget of the partitions' views
+(``runs/view_budget.rst``) made the ECO stage repair the slow transitions at the partitions' pins
+that had slowed the paths of T21b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - T21b
+     - T24
+     - T25a
+   * - func SS setup / hold (ps)
+     - -44.1 / +36.5
+     - -5.9 / +36.5
+     - +23.5 / +36.3
+   * - func SS worst setup endpoint
+     - slice 2's first scan flop from ``scan_in[4]``
+     - ``scan_out[0]`` from slice 0's chain
+     - met
+   * - func SS budget misses (use of budget, ps)
+     - slice 1 and 3 ``rst_n`` (526, 572 of 500), re-rank ``result_ready`` (410 of 400),
+       ``bound_valid`` (566 of 400)
+     - slice 1 and 3 ``rst_n`` (507.7, 547.8 of 500), ``result_ready`` (416.8),
+       ``bound_valid`` (568.0)
+     - ``result_ready`` (414.0 of 400), ``bound_valid`` (575.0 of 400)
+   * - func TT
+     - +72.2 / +22.7, ``bound_valid`` 404.3 of 400
+     - +97.5 / +22.7, ``bound_valid`` 405.6 of 400
+     - +126.4 / +22.7, ``bound_valid`` 411.4 of 400
+   * - func FF, capture and shift at every corner
+     - pass
+     - pass
+     - pass
+
+On T25a the flat sessions meet setup and hold in every mode and corner, and the check fails only on
+the re-rank's two port budgets. ``bound_valid`` is an output of the re-rank, so most of its 575 ps
+lies inside the partition, between its register and its pin, and the fix belongs to the re-rank's
+layout, which was not run again. Logs: ``make check-flat LEVEL=top`` on each database in the main
+build folder.
+
+The gap between the flat paths and the partitions' views that the earlier sections leave untraced
+is the views' ideal input edge; ``runs/view_budget.rst`` gives the cause and the fix.

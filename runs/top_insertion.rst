@@ -157,3 +157,21 @@ No flow change and no rebuild were made, so the fix is not tested. A rerun of T1
 T19's grid alone was not tried, and whether the legalization repeats exactly on the same inputs was
 not checked. Only SS was traced. The lumped copy drops wire resistance, so its 518.5 ps is
 optimistic.
+
+Fix in the ECO stage
+--------------------
+
+``flow/common/eco_timing.tcl`` now puts the cells that ``ECO_CLOCK_ROOT_CELLS`` names (the mux,
+the start gate and ``clkroot_free``, ``flow/top/config.mk``) side by side on the sites eastward
+from ``u_pll/clk_out`` in the first row above it, passing any tap or end cell, holds them there
+while the cells on those sites are legalized elsewhere with the ECO's new cells, and stops if one
+ends more than 6 um from its place or from the cell before it. The first version let the detailed
+placer legalize the moved cells, and on T23's first try it put the gate and ``clkroot_free`` back
+on their own free sites 19 and 11 um away (the row above the ring was full), which the stage's
+check stopped. A standalone session on T19's route then placed all three within 1.13 um of each
+other at x 229.986 to 231.660 um, with two cells moved off their sites.
+
+On T24 (the ECO stage of this pass on T19's detailed route, ``runs/top_routing.rst``)
+``make check-insertion`` passes: minimum 168.9 ps, mean 462.5 ps, maximum 557.2 ps in slice 0,
+against 595 ps (estimates; T21b 231.1 / 511.4 / 601.7 ps). The root cells still move in
+placement; keeping them together there was not changed, so the ECO stage is what holds them.

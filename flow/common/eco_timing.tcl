@@ -1,7 +1,13 @@
 # Timing ECO stage
+#
+# ECO_INPUT names the routed database that a round reads and ECO_STEM the
+# names of what it writes. The top's flow runs one round, on the detailed
+# route; a later round on a round's result was tried (T24b) and is not in
+# the chain.
 
 set ::clock_tree_built 1
-set input 5_2_route.odb
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route.odb"}]
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_3_timing"}]
 source flow/common/open.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -47,12 +53,12 @@ puts "eco_timing: $fillers fillers removed"
 # shapes (all 50,376 on the slice), so a database written after it loses
 # shapes. The first extraction therefore runs on the input file in a child
 # session, and the second comes after write_db.
-set extract_script $::env(OBJECTS_DIR)/5_3_timing_extract.tcl
+set extract_script $::env(OBJECTS_DIR)/${stem}_extract.tcl
 set script [open $extract_script w]
 puts $script [list read_db $results/$input]
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-puts $script [list write_spef $results/5_3_timing_in.spef]
+puts $script [list write_spef $results/${stem}_in.spef]
 close $script
 puts "eco_timing: extracting $input"
 exec {*}$::env(OPENROAD_CMD) -no_splash $extract_script >@ stdout 2>@ stderr
@@ -62,28 +68,32 @@ exec {*}$::env(OPENROAD_CMD) -no_splash $extract_script >@ stdout 2>@ stderr
 # The extracted values stand for every net that repair leaves as it is, and
 # the nets it changes are estimated on their new global routes. As in the
 # global route stage, partition masters count as class CORE while the
-# routing grid is built, so that only their blockages take capacity.
+# routing grid is built (flow/common/blocks_as_core.tcl).
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(GLOBAL_ROUTE_ADJUSTMENT)]} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
 }
-proc with_blocks_as_core {script} {
-    set block_masters {}
-    if {[info exists ::env(ROUTE_OVER_BLOCKS)]} {
-        foreach name $::env(ROUTE_OVER_BLOCKS) {
-            set master [[ord::get_db] findMaster $name]
-            lappend block_masters $master [$master getType]
-            $master setType CORE
-        }
-    }
-    uplevel 1 $script
-    foreach {master type} $block_masters {
-        $master setType $type
-    }
+source flow/common/blocks_as_core.tcl
+set congestion_args {}
+if {[info exists ::env(GLOBAL_ROUTE_ALLOW_CONGESTION)] && $::env(GLOBAL_ROUTE_ALLOW_CONGESTION)} {
+    set congestion_args -allow_congestion
 }
-with_blocks_as_core {estimate_parasitics -global_routing}
+
+# Estimate the nets that repair changes
+#
+# On the first round's result the resizer could not build a tree from the
+# global routes for some nets (RSZ-0074 on T24's second round: a 55-pin net
+# with the stored guides, and the start gate's enable beside the PLL ring
+# after a fresh global route). A later round therefore estimates the nets it
+# changes from their placement; the first round uses the global routes.
+if {$input eq "5_2_route.odb"} {
+    with_blocks_as_core {estimate_parasitics -global_routing}
+} else {
+    estimate_parasitics -placement
+    puts "eco_timing: changed nets of this round estimated from their placement"
+}
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $results/5_3_timing_in.spef
+    read_spef -corner $corner $results/${stem}_in.spef
 }
 set_propagated_clock [all_clocks]
 set figures_before [eco_figures before]
@@ -222,6 +232,15 @@ set setup_margin 5
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     set setup_margin $::env(ECO_SETUP_MARGIN)
 }
+# Slew margin of the design repair (percent of each limit)
+#
+# The repair works on global route estimates for the nets it changes, and
+# after routing on T24 36 partition pins that it had brought to their
+# 200 ps limit read 201 to 258 ps.
+set slew_margin 15
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+    set slew_margin $::env(ECO_SLEW_MARGIN)
+}
 set scan_en_value [sta::pin_case_logic_value [sta::get_port_pin [get_ports scan_en]]]
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
@@ -234,11 +253,98 @@ set count [llength [$block getInsts]]
 # freed for the whole repair, the test clock would reach every core register.
 set test_mode_value [sta::pin_case_logic_value [sta::get_port_pin [get_ports test_mode]]]
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $slew_margin
 if {$test_mode_value in {0 1}} {
     set_case_analysis $test_mode_value [get_ports test_mode]
 }
 puts "eco_timing: design repair done, [expr {[llength [$block getInsts]] - $count}] cells added"
+
+# Size up the drivers of nets that are still over the slew limit
+#
+# On T21b four nets that cross the re-rank for about 175 um kept the BUFx3
+# drivers that the placement repair gave them, 0.37 to 0.40 ns at the far
+# end at SS against the Liberty limit of 0.32 ns. repair_design can put no
+# buffer over the partition and resized none of them. Each buffer or
+# inverter that drives a pin over eco_slew_target at any corner is replaced
+# by BUFx16f or INVx13 in the same threshold flavor, unless it is already at
+# least as strong. Clock nets are left to the clock tree stage.
+set eco_slew_target 280
+set eco_slew_limit 320
+proc slew_violators {target} {
+    set_max_transition $target [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_max_transition $::eco_slew_limit [current_design]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "eco_timing: slew report line not read: $line"
+        }
+    }
+    return [lsort -unique $pins]
+}
+set upsized 0
+set slew_pins [slew_violators $eco_slew_target]
+foreach pin_name $slew_pins {
+    set pin [get_pins -quiet $pin_name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$net eq ""} {
+        puts "eco_timing: slew at $pin_name, pin or net not found, left as it is"
+        continue
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set db_inst [sta::sta_to_db_inst [$driver instance]]
+        set master [[$db_inst getMaster] getName]
+        if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind drive flavor]} {
+            puts "eco_timing: slew at $pin_name, driver [$db_inst getName] ($master) left as it is"
+            continue
+        }
+        set largest [expr {$kind eq "BUF" ? "BUFx16f" : "INVx13"}]_ASAP7_75t_$flavor
+        if {$drive >= ($kind eq "BUF" ? 16 : 13)} continue
+        replace_cell [get_cells [get_full_name [$driver instance]]] $largest
+        incr upsized
+        puts "eco_timing: slew at $pin_name, driver [$db_inst getName] $master -> $largest"
+    }
+}
+
+
+set slew_pins [slew_violators $eco_slew_target]
+puts "eco_timing: $upsized drivers sized up, [llength $slew_pins] pins over $eco_slew_target ps after"
+
+# Widen the nets that a full-strength driver leaves over the limit
+#
+# A net that crosses the re-rank on M7 for about 175 um has most of its
+# slew in the wire's resistance: on T21b wire5947/A read 372 ps behind a
+# BUFx16f. Each net still over eco_slew_target whose driver is already a
+# BUFx16f or stronger, or an INVx13, and which has at most four loads, is
+# routed again with twice the width and twice the spacing on M7, as the
+# clock trunk is (flow/top/cts.tcl).
+if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
+    create_ndr -name eco_wide -spacing {M7 *2} -width {M7 *2}
+}
+set widened {}
+foreach pin_name $slew_pins {
+    set pin [get_pins -quiet $pin_name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$net eq ""} continue
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net getName] in $widened} continue
+    if {[llength [$db_net getITerms]] + [llength [$db_net getBTerms]] > 5} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set master [[[sta::sta_to_db_inst [$driver instance]] getMaster] getName]
+        if {[regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_} $master -> kind drive]
+            && $drive >= ($kind eq "BUF" ? 16 : 13)} {
+            assign_ndr -ndr eco_wide -net [$db_net getName]
+            lappend widened [$db_net getName]
+        }
+    }
+}
+puts "eco_timing: [llength $widened] nets widened on M7: [lrange $widened 0 19]"
 set count [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 puts "eco_timing: setup repair to $setup_margin ps done, [expr {[llength [$block getInsts]] - $count}] cells added"
@@ -286,11 +392,9 @@ puts "eco_timing: $added cells added, $resized resized, $swapped swapped in flav
 # Its VSS rail lies on the die's north edge, where the grid has no vias to
 # the straps (PDN-0195), and hold buffers in that row gave T19 its worst
 # VSS drop (4.81%). The row is removed and its cells are legalized into the
-# rows below with the new cells.
-set top_edge 0
-foreach row [$block getRows] {
-    set top_edge [expr {max($top_edge, [[$row getBBox] yMax])}]
-}
+# rows below with the new cells. A row that ends below the die's edge (as
+# after a first round) stays.
+set top_edge [[$block getDieArea] yMax]
 set top_rows 0
 foreach row [$block getRows] {
     if {[[$row getBBox] yMax] == $top_edge} {
@@ -312,25 +416,139 @@ foreach inst [$block getInsts] {
 }
 puts "eco_timing: $top_rows top rows removed with their $row_cells end and tap cells, $moved_up cells to move out of them"
 
+# Stand the clock root cells beside their source pin
+#
+# On T19 the clock mux and the start gate stood 47 um apart, because the
+# placement repair took their sites and legalization moved them out, and
+# that added about 66 ps at every register of the core clock
+# (runs/top_insertion.rst). The cells that ECO_CLOCK_ROOT_CELLS names are
+# put side by side, in that order, on the sites eastward from
+# ECO_CLOCK_ROOT_PIN in the first row above it, past any tap, end cap or
+# block there, and held there while the other cells on those sites are
+# legalized elsewhere with the new cells. The stage stops if a cell ends
+# more than eco_root_spread um from its place or the cell before it.
+set eco_root_spread 6.0
+set root_cells {}
+if {[info exists ::env(ECO_CLOCK_ROOT_CELLS)] && $::env(ECO_CLOCK_ROOT_CELLS) ne ""} {
+    lassign [split $::env(ECO_CLOCK_ROOT_PIN) /] source_name source_pin
+    set source_inst [$block findInst $source_name]
+    if {$source_inst eq "NULL" || [$source_inst findITerm $source_pin] eq "NULL"} {
+        error "eco_timing: clock root pin $::env(ECO_CLOCK_ROOT_PIN) not found"
+    }
+    set source_box [[$source_inst findITerm $source_pin] getBBox]
+    set root_x [$source_box xMin]
+    set root_row {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= [$source_box yMax] && [$row_box xMin] <= $root_x && [$row_box xMax] > $root_x
+            && ($root_row eq {} || [$row_box yMin] < [[$root_row getBBox] yMin])} {
+            set root_row $row
+        }
+    }
+    if {$root_row eq {}} {
+        error "eco_timing: no row above $::env(ECO_CLOCK_ROOT_PIN)"
+    }
+    set row_box [$root_row getBBox]
+    set root_y [$row_box yMin]
+    set row_top [$row_box yMax]
+    set site_width [[$root_row getSite] getWidth]
+    set row_x [lindex [$root_row getOrigin] 0]
+    set x [expr {$row_x + (($root_x - $row_x + $site_width - 1) / $site_width) * $site_width}]
+    set root_x $x
+
+    # Cells on the row near the pin: fixed ones are passed, others move away
+    set names $::env(ECO_CLOCK_ROOT_CELLS)
+    set near {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box yMax] <= $root_y || [$box yMin] >= $row_top} continue
+        if {[$box xMax] <= $root_x || [$box xMin] >= $root_x + 40000} continue
+        if {[$inst getName] in $names} continue
+        lappend near $inst
+    }
+    set moved_away 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco_timing: clock root cell $name not found"
+        }
+        set width [[$inst getMaster] getWidth]
+        set passed 1
+        while {$passed} {
+            set passed 0
+            foreach other $near {
+                set box [$other getBBox]
+                set fixed [expr {[[$other getMaster] isBlock] || [[$other getMaster] getType] in
+                    {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}}]
+                if {$fixed && [$box xMax] > $x && [$box xMin] < $x + $width} {
+                    set x [expr {$row_x + (([$box xMax] - $row_x + $site_width - 1) / $site_width) * $site_width}]
+                    set passed 1
+                }
+            }
+        }
+        if {$x + $width > [$row_box xMax]} {
+            error "eco_timing: no room for $name in the row above $::env(ECO_CLOCK_ROOT_PIN)"
+        }
+        foreach other $near {
+            set box [$other getBBox]
+            if {[$box xMax] > $x && [$box xMin] < $x + $width && [$other getPlacementStatus] eq "LOCKED"} {
+                $other setPlacementStatus PLACED
+                set index [lsearch -exact $locked $other]
+                set locked [lreplace $locked $index $index]
+                incr moved_away
+            }
+        }
+        set index [lsearch -exact $locked $inst]
+        if {$index >= 0} {
+            set locked [lreplace $locked $index $index]
+        }
+        $inst setPlacementStatus PLACED
+        $inst setOrient [$root_row getOrient]
+        $inst setLocation $x $root_y
+        $inst setPlacementStatus LOCKED
+        set x [expr {$x + $width}]
+        lappend root_cells $inst
+    }
+    puts "eco_timing: [llength $root_cells] clock root cells put beside $::env(ECO_CLOCK_ROOT_PIN),\
+        $moved_away cells to move off their sites"
+}
+
 # Legalize the new and resized cells only
 set displacement {}
 if {[info exists ::env(DETAIL_PLACE_MAX_DISPLACEMENT)]} {
     set displacement [list -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)]
 }
+if {$input ne "5_2_route.odb"} {
+    # A later round holds no global route yet: route every net first
+    with_blocks_as_core {global_route -congestion_iterations 10 {*}$congestion_args}
+}
 with_blocks_as_core {global_route -start_incremental}
 detailed_placement {*}$displacement
-foreach inst $locked {
+foreach inst [concat $locked $root_cells] {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 puts "eco_timing: [llength $locked] cells held in place"
+set root_far {}
+if {[llength $root_cells] > 0} {
+    set previous [list $root_x $root_y]
+}
+foreach inst $root_cells {
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])) / 1000.0}]
+    puts [format "eco_timing: clock root cell %s at (%.3f, %.3f), %.2f um from the one before" \
+        [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $distance]
+    if {$distance > $eco_root_spread} {
+        lappend root_far [$inst getName]
+    }
+    set previous [list $x $y]
+}
+if {[llength $root_far] > 0} {
+    error "eco_timing: clock root cells more than $eco_root_spread um from the one before: $root_far"
+}
 
 # Route the changed nets globally
-set congestion_args {}
-if {[info exists ::env(GLOBAL_ROUTE_ALLOW_CONGESTION)] && $::env(GLOBAL_ROUTE_ALLOW_CONGESTION)} {
-    set congestion_args -allow_congestion
-}
-global_route -end_incremental {*}$congestion_args -congestion_report_file $reports/5_3_timing_congestion.rpt
+global_route -end_incremental {*}$congestion_args -congestion_report_file $reports/${stem}_congestion.rpt
 
 # Stop on a signal net without a global route
 set unguided {}
@@ -366,11 +584,11 @@ puts "eco_timing: wires of $destroyed nets removed"
 # after seven passes (a signal wire over a VSS strap on M7) reached the
 # GDS as a short.
 set route_args {}
-file delete $reports/5_3_timing_drc.rpt
-detailed_route -output_drc $reports/5_3_timing_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$route_args
+file delete $reports/${stem}_drc.rpt
+detailed_route -output_drc $reports/${stem}_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$route_args
 set violations 0
-if {[file exists $reports/5_3_timing_drc.rpt]} {
-    set drc [open $reports/5_3_timing_drc.rpt]
+if {[file exists $reports/${stem}_drc.rpt]} {
+    set drc [open $reports/${stem}_drc.rpt]
     set violations [regexp -all {violation type:} [read $drc]]
     close $drc
 }
@@ -388,17 +606,17 @@ if {![design_is_routed]} {
     error "eco_timing: unrouted nets remain, [llength $unrouted] without wires, first [lrange $unrouted 0 9]"
 }
 global_connect
-write_db $results/5_3_timing.odb
+write_db $results/$stem.odb
 
 # Extract the result and report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_3_timing.spef
+write_spef $results/$stem.spef
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $results/5_3_timing.spef
+    read_spef -corner $corner $results/$stem.spef
 }
 set figures_after [eco_figures after]
-set report_file $reports/5_3_timing.rpt
+set report_file $reports/$stem.rpt
 set report [open $report_file w]
 puts $report [join $figures_before \n]
 puts $report "changes: $added cells added, $resized resized, $swapped swapped in flavor,\

@@ -176,29 +176,15 @@ puts "global_route: $moved ports moved off the supply straps"
 pin_access
 
 # Let the router use the layer above each partition
-#
-# The global router takes the top routing layer as blocked over a BLOCK
-# instance whose abstract blocks the layer below it. While the routing grid
-# is built, the partition masters are given class CORE, so that only their
-# blockage boxes count.
-set block_masters {}
-if {[info exists ::env(ROUTE_OVER_BLOCKS)]} {
-    foreach name $::env(ROUTE_OVER_BLOCKS) {
-        set master [[ord::get_db] findMaster $name]
-        lappend block_masters $master [$master getType]
-        $master setType CORE
-    }
-}
-
+source flow/common/blocks_as_core.tcl
 set congestion_args {}
 set iterations 50
 if {[info exists ::env(GLOBAL_ROUTE_ALLOW_CONGESTION)] && $::env(GLOBAL_ROUTE_ALLOW_CONGESTION)} {
     set congestion_args -allow_congestion
     set iterations 10
 }
-global_route -congestion_iterations $iterations -congestion_report_file $reports/5_1_congestion.rpt -verbose {*}$congestion_args
-foreach {master type} $block_masters {
-    $master setType $type
+with_blocks_as_core {
+    global_route -congestion_iterations $iterations -congestion_report_file $reports/5_1_congestion.rpt -verbose {*}$congestion_args
 }
 
 # Legalize with the level's search range

@@ -84,6 +84,11 @@ export SCAN_CHAIN_LOOPS = 10
 # Clock tree and repair
 export HOLD_MARGIN = 15
 
+# Clock root cells that the timing ECO stands beside the PLL output, in
+# order: the test clock mux, the start gate and the free-running root
+export ECO_CLOCK_ROOT_PIN = u_pll/clk_out
+export ECO_CLOCK_ROOT_CELLS = u_clocking.u_clock_mux.u_mux u_clocking.u_start_gate.u_icg clkroot_free
+
 # Global route
 #
 # The global router reports overflow over the partitions and the PLL ring,

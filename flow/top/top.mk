@@ -168,7 +168,7 @@ $(top_results)/4_cts.odb: $(top_results)/3_place.odb $(call content,flow/top/cts
 	$(call top_stage,flow/common/cts_repair.tcl)
 
 $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb $(call content,flow/common/global_route.tcl \
-		flow/top/fastroute.tcl)
+		flow/common/blocks_as_core.tcl flow/top/fastroute.tcl)
 	$(call top_stage,flow/common/global_route.tcl)
 
 $(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb $(call content,flow/common/route.tcl)
@@ -187,8 +187,15 @@ $(top_results)/6_final.gds: $(top_results)/5_3_timing.odb $(call content,flow/co
 # from kept wires. On T19 it took setup from -26.3 to +18.2 ps and the slew
 # misses from 235 to 13, and its route ended with one violation (on T15 it
 # had not settled, 893 after five passes). Finishing reads its database.
-$(top_results)/5_3_timing.odb: $(top_results)/5_2_route.odb $(call content,flow/common/eco_timing.tcl)
+$(top_results)/5_3_timing.odb: $(top_results)/5_2_route.odb $(call content,flow/common/eco_timing.tcl \
+		flow/common/blocks_as_core.tcl)
 	$(call top_stage,flow/common/eco_timing.tcl)
+
+# One round only. A second round on the first's result (ECO_INPUT and
+# ECO_STEM name its files) routes every net again as well, and on T24 it took
+# setup from -4.6 to -20.4 ps and the slew misses from 40 to 78, because the
+# long crossings' slews move by tens of ps with each new route
+# (runs/top_routing.rst, T24b).
 
 # Floorplan targets of the top, final when routed
 top-check:

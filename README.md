@@ -8,22 +8,23 @@ read manager, and returns the 16 nearest codes of each query on an AXI4-Stream o
 holds four hardened scan slices, one hardened re-rank partition, the clock-domain crossings to the
 fabric clock and a black-box PLL.
 
-![Top level after routing (T21b), with the partitions as abstracts](runs/pictures/top_routed.png)
+![Top level after routing (T25a), with the partitions as abstracts](runs/pictures/top_routed.png)
 
 The design is **not signed off**. The slice and the re-rank each sign off (SIGNOFF PASS in every
-mode). The top's layout of record is T21b: T19's detailed route with the timing ECO stage of this
-flow (`runs/top_routing.rst`). Its sign-off run of the layout checks (the deck and the bench checks
-left out) meets setup and hold in every mode and corner (+16.5 / +10.9 ps) and passes routing, LVS,
-clocks with the port skew, slack, grid, power and the other layout checks. Two checks stay open,
-each with its figure in `signoff/pending`: 4 pins over the slew limit at the far ends of the
-crossings of the re-rank, and static IR of 2.77% on VDD and 4.04% on VSS against 1.4%. The whole
-run on T19 with the ECO (SIGNOFF OPEN, 23 passed) covered the bench, coverage, mutants, equivalence,
-gate-level simulation, crossings, levels and goals, which pass, and the deck, whose one marker
-beyond the stock classes lay on the ECO wire that T21b no longer has. T21b rests on partition
+mode). The top's layout of record is T25a: T19's detailed route with the timing ECO stage of this
+flow (`runs/top_routing.rst`). Its whole sign-off run ends SIGNOFF FAIL with 26 checks passed: setup
+and hold are met in every mode and corner (+20.2 / +13.8 ps), and the bench, coverage, mutants,
+equivalence, gate-level simulation, crossings, routing, LVS, clocks with the port skew, grid,
+levels and goals pass. The deck fails on 2 markers of M7.W.3 on the twice-wide M7 of nets that the
+ECO widened, and two checks stay open, each with its figure in `signoff/pending`: 10 pins over a
+slew limit, most at the far ends of the crossings of the re-rank, and static IR of 2.78% on VDD and
+4.05% on VSS against 1.4%. Flat timing across both levels meets setup and hold everywhere, and the
+clock insertion (563.9 ps) and the top's utilization (51.8%) now pass. T25a rests on partition
 layouts that the current flow does not rebuild exactly, and the clean rebuild of release 1.0
 (`doc/release.rst`) ends SIGNOFF FAIL at the top.
-Closed: the slice's and the re-rank's sign-off, and at the top setup, hold, routing, LVS and port
-skew. Open: slew, IR and the own-script misses under Open below.
+Closed: the slice's and the re-rank's sign-off, and at the top setup, hold, routing, LVS, port
+skew, insertion and utilization. Open: the deck's M7.W.3 markers, slew, IR and the own-script
+misses under Open below.
 
 **RTL freeze** is declared at commit `0a57210`. One change was made after it, for a reason from the
 layout: the signals that every slice takes are registered once per slice pair rather than once per
@@ -33,11 +34,10 @@ slice (`6f88add`, T8's band density and split buffers in `runs/top_routing.rst`)
 
 Figures come from the runs named beside them (records in `runs/`). The slice's and the re-rank's
 routed figures come from their rebuild on the flow of `96a57ba` (RTL of `0a57210`), signed off in
-this checkout. The top's routed figures come from T21b: the RTL of `6f88add` (pair banks), T19's
-detailed route (flow of `ce32535`) and the ECO stage of this commit's parent, on the partitions'
-final views, with its sign-off run of the layout checks (`runs/top_routing.rst`). Figures of checks
-that run did not make come from the whole run on T19 with the ECO (`signoff run
-signoff/flurries_top.toml -j 12 --record`). The commits
+this checkout. The top's routed figures come from T25a: the RTL of `6f88add` (pair banks), T19's
+detailed route (flow of `ce32535`) and the ECO stage of this pass as it ran for T25a (commit named
+in `runs/top_routing.rst`), on the partitions' views at the 200 ps input slew budget, with its whole
+sign-off run (`signoff run signoff/flurries_top.toml -j 10 --record`). The commits
 behind earlier figures are listed at the end of `runs/README.rst`. Figures that rest on the kit's
 typical-only SRAM views are estimates.
 
@@ -50,55 +50,53 @@ typical-only SRAM views are estimates.
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
 | top setup slack, placed, SS | WNS >= -47 ps | +37.2 ps (T18, same placement flow as T19, estimate) | `runs/top_routing.rst` |
-| top setup / hold slack, routed | >= 0 | +16.5 / +10.9 ps in every mode and corner (T21b, sign-off, estimate) | sign-off run of T21b's layout checks, `runs/top_routing.rst` |
+| top setup / hold slack, routed | >= 0 | +20.2 / +13.8 ps in every mode and corner (T25a, sign-off, estimate); flat across both levels +23.5 / +13.8 ps | whole sign-off run of T25a, `make check-flat`, `runs/top_routing.rst` |
 | slice setup / hold slack, routed | >= 0 | +65.8 / +13.8 ps (estimate) | sign-off run of the slice (SIGNOFF PASS), `runs/partition_routing.rst` |
 | re-rank setup / hold slack, routed | >= 0 | +58.3 / +12.3 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/signoff.csv` |
 | die area | at most 140,000 um2 | 139,834 um2 | `doc/spec.rst`, Floorplan |
 | die aspect, long edge north | 1.5:1 | 457.92 x 305.37 um (1.4996:1) | `doc/spec.rst`, Floorplan |
-| utilization | 52% partitions, 54% top | slice 52.6%, re-rank 53.0% (routed); top 50.2% (T21b, a miss) | `doc/spec.rst`, `make top-check` |
+| utilization | 52% partitions, 54% top | slice 52.6%, re-rank 53.0% (routed); top 51.8% (T25a, within 3 points; T21b 50.2%) | `doc/spec.rst`, `make top-check` |
 | placed density | no 10 um bin over 80% | T19 one bin of 120 at 83.4%, between the read-data SRAMs (T18: none over 80%) | `make check-density` |
-| SLVT share | at most 32% | slice 5.8%, re-rank 4.7%, top 7.2% (T21b) | `make check-vt` |
+| SLVT share | at most 32% | slice 5.8%, re-rank 4.7%, top 7.0% (T25a) | `make check-vt` |
 | channels | at most 12 um | 2.592 um between the re-rank and each slice | `doc/spec.rst`, `make top-check` |
-| static IR drop | 0.6% partition, 1.4% top | slice 0.42%, re-rank VDD 0.32% / VSS 0.13% (estimates); top VDDA and VSSA pass, VDD 2.77% and VSS 4.04% (T21b with the bump checkerboard, estimate; T19 with the ECO and the old map 3.46% / 4.81%) | sign-off runs, `make check-ir` |
-| insertion delay from the PLL | at most 595 ps | top T21b mean 511.4 ps, max 601.7 ps in slice 0, a miss (T18 535.9 ps; the clock root's cells stand 47 um apart, `runs/top_insertion.rst`; estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
+| static IR drop | 0.6% partition, 1.4% top | slice 0.42%, re-rank VDD 0.32% / VSS 0.13% (estimates); top VDDA and VSSA pass, VDD 2.78% and VSS 4.05% (T25a with the bump checkerboard, estimate; T19 with the ECO and the old map 3.46% / 4.81%) | sign-off runs, `make check-ir` |
+| insertion delay from the PLL | at most 595 ps | top T25a mean 466.9 ps, max 563.9 ps in slice 0 (T21b 601.7 ps, when the clock root's cells stood 47 um apart, `runs/top_insertion.rst`; estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 17, re-rank 26 / 17, top 29 / 17 | signoff mutants check |
 | code coverage of the bench | 90% lines and branches | top 98.4 / 97.0% | signoff coverage check |
-| DRC, LVS, routing | no error | slice and re-rank pass; top T21b passes routing and LVS (the deck was not run on it); T19 with the ECO had one M7 wire over a VSS strap (1 routing short, 1 LVS short, 1 DRC marker M7.AUX.3) | sign-off runs, `runs/top_routing.rst` |
+| DRC, LVS, routing | no error | slice and re-rank pass; top T25a passes routing and LVS, and the deck finds 2 markers of M7.W.3 on the twice-wide M7 of nets that the ECO widened | sign-off runs, `runs/top_routing.rst` |
 
 ## Open
 
-Figures here come from T21b and its sign-off run of the layout checks unless named otherwise.
+Figures here come from T25a and its whole sign-off run (SIGNOFF FAIL, 26 passed) unless named
+otherwise.
 
-* Slew: 4 pins over the 0.32 ns limit at SS and TT (0.37 to 0.40 ns) and 1 at FF, at the far ends
-  of nets that cross the re-rank for about 175 um between the north band and the south pair bank,
-  where no buffer can stand.
-* Static IR: VDD 2.77% and VSS 4.04% at the crossing SRAMs in the north band of the column (1.4%
+* DRC: 2 markers of M7.W.3 in the windows the deck ran, on the twice-wide M7 that the ECO stage
+  gives a crossing net still over 280 ps behind a full-strength driver; M7's width table holds
+  0.032 and 0.16 um, not 0.064.
+* Slew: 10 pins over at SS. Six far ends of 175 um crossings of the re-rank behind BUFx3 drivers
+  (0.36 to 0.39 ns against 0.32 ns), the re-rank's `scan_in[0]` at 0.28 ns and three slice
+  `fill_data` pins at 0.203 to 0.209 ns against the views' 200 ps input budget. T26 (the ECO stage
+  with the sizing of weak drivers on nets over 100 um) reads 5 in the stage's own report; it was
+  not signed off.
+* Static IR: VDD 2.78% and VSS 4.05% at the crossing SRAMs in the north band of the column (1.4%
   allowed), with the bump checkerboard of 21.6 by 25 um.
-* The deck and the bench checks were not run on T21b. On T19 with the ECO they passed, apart from
-  the deck's marker on the ECO wire that T21b no longer has.
-* Own scripts: `make check-insertion` misses (601.7 ps in slice 0 against 595 ps; the clock mux and
-  the start gate stand 47 um apart since T19, `runs/top_insertion.rst`; the fix, keeping the root
-  cells together through placement, is not made), `make top-check` misses utilization (50.2%
-  against 54% within 3), `make check-density` finds one bin at 83.4% (T19's placement), and
-  `make check-flat` fails in function mode at SS (-44.1 ps at slice 2's first scan flop from
-  `scan_in[4]`, -27.5 ps on the reset path into slice 3, four port budget misses) and at TT (one
-  budget miss). It passes at FF and in capture and shift at every corner. The partitions' timing
-  views read about 80 ps optimistic against flat timing on those paths (`runs/flat_timing.rst`).
-  `make check-vt` passes.
+* Own scripts: `make check-flat` fails on the re-rank's port budgets alone (`result_ready` 414.0
+  and `bound_valid` 575.0 of 400 ps at SS, `bound_valid` 411.4 at TT); flat setup and hold are met
+  in every mode and corner. `make check-density` finds one bin at 83.4% (T19's placement, which
+  T25a keeps). `make check-insertion`, `top-check`, `check-vt` and `check-scan` pass on T25a.
+* The partitions' timing views now give setup at a 200 ps input slew and carry that limit
+  (`runs/view_budget.rst`); the partitions' own sign-off still times their inputs from a BUFx4
+  edge, and the top's hand-off model is still written at an ideal input edge.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
-  and `make top-check`. On T19 with the ECO `make check-scan` passed (12 chains, 27,021 flops); it
-  was not run on T21b. `make handoff` ran on the release rebuild, not on T21b.
+  and `make top-check`. `make handoff` ran on the release rebuild, not on T25a.
 * Release 1.0 (`doc/release.rst`, tag `v1.0`) was rebuilt by `make signoff` from a clean clone of
   `d891761`. The slice and the re-rank sign off there and pass their `--release` runs. The top's
   rebuild does not repeat T19 with the ECO (the partitions' clock tree stage ordered the SRAM leaf
-  buffers by object address) and ends SIGNOFF FAIL, with setup -38.9 ps on one output path and one
-  clock pin at 99.1 ps of slew beside the open items above. The top has no `--release` run.
-  `make handoff` on that rebuild read back all 30 views. After the release, the clock tree stage
-  keeps the database's order and the top's fence settling sorts by name, and `make signoff` runs
-  `check-flat` even when `check-insertion` fails. The slice's clock tree stage with the new order,
-  run twice on its placement at four threads, wrote identical databases; no full rebuild has run
-  with these changes.
+  buffers by object address) and ends SIGNOFF FAIL. The top has no `--release` run. After the
+  release, the clock tree stage keeps the database's order and the top's fence settling sorts by
+  name; no full rebuild has run with these changes, and T25a rests on partition layouts and a
+  detailed route that the current flow does not rebuild exactly.
 
 ## Choices made from the first results
 
@@ -138,7 +136,8 @@ use and fails when a tool is missing.
 ## Building and testing
 
 The test command is `make ci` (`scripts/ci.sh`). It runs the model's own check, the four-state and
-capture simulations, `signoff run --only lock,design,bench,coverage,mutants` for every level, the slice
+capture simulations, the port checks, the test of the partition view merge
+(`tests/view_budget_test.tcl`), `signoff run --only lock,design,bench,coverage,mutants` for every level, the slice
 through global placement with its floorplan and constraint checks, and `signoff run --early` on
 every level. It prints a closing line `N passed, N failed`.
 

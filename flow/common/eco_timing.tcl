@@ -312,6 +312,48 @@ foreach pin_name $slew_pins {
     }
 }
 
+# Size up the weak drivers of long nets as well
+#
+# The nets that this stage changes are estimated on their global routes,
+# which read the crossings of the re-rank short: on T25a six nets of about
+# 175 um kept the BUFx3 drivers of the placement repair and read 359 to
+# 388 ps after routing, though none was over eco_slew_target here. So every
+# buffer or inverter weaker than BUFx16f or INVx13 whose farthest load lies
+# more than eco_long_net um away (Manhattan) is sized up as above.
+set eco_long_net 100.0
+set long_upsized 0
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $master -> kind drive flavor]} continue
+    if {$drive >= ($kind eq "BUF" ? 16 : 13)} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+    lassign [$output getAvgXY] found x y
+    if {!$found} {
+        lassign [$inst getLocation] x y
+    }
+    set farthest 0
+    foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found load_x load_y
+        if {!$found} {
+            lassign [[$load getInst] getLocation] load_x load_y
+        }
+        set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$farthest > $eco_long_net * $units} {
+        set cell [get_cells -quiet [$inst getName]]
+        if {[llength $cell] != 1} {
+            puts "eco_timing: long net driver [$inst getName] not found by the timer, left as it is"
+            continue
+        }
+        replace_cell $cell [expr {$kind eq "BUF" ? "BUFx16f" : "INVx13"}]_ASAP7_75t_$flavor
+        incr long_upsized
+    }
+}
+set upsized [expr {$upsized + $long_upsized}]
+puts "eco_timing: $long_upsized drivers of nets longer than $eco_long_net um sized up"
 
 set slew_pins [slew_violators $eco_slew_target]
 puts "eco_timing: $upsized drivers sized up, [llength $slew_pins] pins over $eco_slew_target ps after"

@@ -193,7 +193,8 @@ set_false_path -hold -from [get_pins u_pll/lock]
 # of every register equals that of the synthesized netlist, which has no
 # scan connection. The chain links are therefore not setup paths in func.
 # They keep their setup check in shift and capture and their hold check in
-# every mode.
+# every mode. The synthesized netlist has neither scan flops nor partition
+# models, so there the list is empty and no exception is set.
 if {$mode eq "func"} {
     set scan_data_pins {}
     foreach pin [all_registers -data_pins] {
@@ -202,5 +203,7 @@ if {$mode eq "func"} {
             lappend scan_data_pins $pin
         }
     }
-    set_false_path -setup -to $scan_data_pins
+    if {[llength $scan_data_pins] > 0} {
+        set_false_path -setup -to $scan_data_pins
+    }
 }

@@ -364,10 +364,11 @@ puts "eco_timing: $upsized drivers sized up, [llength $slew_pins] pins over $eco
 # slew in the wire's resistance: on T21b wire5947/A read 372 ps behind a
 # BUFx16f. Each net still over eco_slew_target whose driver is already a
 # BUFx16f or stronger, or an INVx13, and which has at most four loads, is
-# routed again with twice the width and twice the spacing on M7, as the
-# clock trunk is (flow/top/cts.tcl).
+# routed again with three times the width and twice the spacing on M7. The
+# deck forbids an M7 width that is an even multiple of the minimum
+# (M7.W.3), which T25a's twice-wide wires broke twice.
 if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
-    create_ndr -name eco_wide -spacing {M7 *2} -width {M7 *2}
+    create_ndr -name eco_wide -spacing {M7 *2} -width {M7 *3}
 }
 set widened {}
 foreach pin_name $slew_pins {

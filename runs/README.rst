@@ -486,7 +486,7 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 0 (router)
      -
      - ``top_routing.rst``
-   * - top, T25a: T24's stage with a 15% slew margin and M7 widening (layout of record)
+   * - top, T25a: T24's stage with a 15% slew margin and M7 widening
      - whole sign-off run (SIGNOFF FAIL, 26 passed)
      - +20.2
      - 0
@@ -503,6 +503,15 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      -
      - 0 (router)
      -
+     - ``top_routing.rst``
+   * - top, T27: T26 with three-times-wide M7 on the widened nets (layout of record)
+     - whole sign-off run (SIGNOFF OPEN, 27 passed)
+     - +16.6
+     - 0
+     - +13.1
+     -
+     - 0 (router), deck passes
+     - 4,807
      - ``top_routing.rst``
    * - top, release 1.0 rebuild from a clean clone of ``d891761``
      - whole sign-off run (SIGNOFF FAIL, 22 passed)
@@ -624,3 +633,7 @@ scratch build folder, with the partitions' views written again at the 200 ps inp
 check-insertion``, ``check-flat``, ``top-check``, ``check-vt`` and ``check-scan`` ran on T25a, and
 ``check-insertion`` and ``check-flat`` on T24. ``pictures/top_routed.png`` now shows T25a
 (``make picture WIDTH=320``).
+
+T27 ran the stage of ``23208cd`` the same way; its whole sign-off run wrote the top's rows of
+``signoff.csv`` (``--record``) after T25a's, and ``make check-insertion``, ``check-flat``,
+``top-check``, ``check-vt`` and ``check-scan`` ran on it. ``pictures/top_routed.png`` now shows T27.

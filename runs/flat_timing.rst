@@ -375,3 +375,8 @@ build folder.
 
 The gap between the flat paths and the partitions' views that the earlier sections leave untraced
 is the views' ideal input edge; ``runs/view_budget.rst`` gives the cause and the fix.
+
+On T27 (``runs/top_routing.rst``) the flat sessions meet setup and hold in every mode and corner
+(function mode at SS +16.6 / +35.9 ps, at FF +180.9 / +13.1 ps). The budget misses are slice 3's
+``rst_n`` (507.9 of 500 ps), the re-rank's ``result_ready`` (419.1 of 400 ps) and ``bound_valid``
+(612.8 of 400 ps) at SS, and ``bound_valid`` (448.8 of 400 ps) at TT.

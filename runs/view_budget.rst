@@ -118,7 +118,9 @@ partition pins at 201 to 258 ps and ``u_slice2/scan_in[0]`` at 346 ps. With a 15
 in the repair (T25a, 1,139 cells) sign-off finds four partition pins over 200 ps at SS:
 ``u_rerank/scan_in[0]`` at 280 ps, a net that crosses to the re-rank's chain input, and three
 slice ``fill_data`` pins at 203 to 209 ps. Flat timing on T25a meets setup and hold in every mode
-and corner (``runs/flat_timing.rst``), where T21b had missed by 44.1 ps.
+and corner (``runs/flat_timing.rst``), where T21b had missed by 44.1 ps. On T27, which also sizes
+up the weak drivers of long nets, three partition pins remain over 200 ps (``u_rerank/scan_in[0]``
+at 280 ps, slices 0 and 2 ``bound_score[0]`` at 232 and 234 ps).
 
 Not done
 --------

@@ -54,8 +54,8 @@ the budget (stopping unless every data input got one). ``VIEW_INPUT_SLEW = 200``
 Figures
 -------
 
-``make views-slice views-rerank`` wrote the views again from the partitions' routed databases
-(flow of ``96a57ba``). Setup values against the views before, over every data input with a setup
+``make views-slice views-rerank`` wrote the views again with the merge of ``0825ff9`` from the
+partitions' routed databases (flow of ``96a57ba``). Setup values against the views before, over every data input with a setup
 arc:
 
 .. list-table::
@@ -112,7 +112,8 @@ slew lies under the budget.
 On the layout
 -------------
 
-The ECO stage, reading these views, repaired the top's nets to the partitions' pins. On T24
+The ECO stage, reading these views, repaired the top's nets to the partitions' pins (stage
+versions: T24 an intermediate one, T25a ``057cb09``, T27 ``23208cd``). On T24
 (``runs/top_routing.rst``) the design repair added 758 cells, and sign-off still found 36
 partition pins at 201 to 258 ps and ``u_slice2/scan_in[0]`` at 346 ps. With a 15% slew margin
 in the repair (T25a, 1,139 cells) sign-off finds four partition pins over 200 ps at SS:

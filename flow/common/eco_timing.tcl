@@ -620,6 +620,16 @@ foreach net [$block getNets] {
 }
 puts "eco_timing: wires of $destroyed nets removed"
 
+# Draw the supply grid again
+#
+# ECO_GRID_SCRIPT names a script that draws the grid again on an input routed
+# before the grid stage last changed (the top's flow/top/regrid.tcl). It runs
+# with no signal wire in place, before the detailed route.
+if {[info exists ::env(ECO_GRID_SCRIPT)] && $::env(ECO_GRID_SCRIPT) ne ""} {
+    puts "eco_timing: supply grid drawn again by $::env(ECO_GRID_SCRIPT)"
+    source $::env(ECO_GRID_SCRIPT)
+}
+
 # Route in detail to the router's normal iteration count
 #
 # The detailed route stage stops after DETAILED_ROUTE_END_ITERATION passes

@@ -129,7 +129,7 @@ $(top_results)/2_1_floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEFS) $(call conten
 	$(call top_stage,flow/top/floorplan.tcl)
 
 $(top_results)/2_4_pdn.odb: $(top_results)/2_1_floorplan.odb $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) \
-		$(call content,flow/common/taps.tcl flow/common/scan.tcl flow/top/pdn.tcl)
+		$(call content,flow/common/taps.tcl flow/common/scan.tcl flow/top/pdn.tcl flow/top/grid.tcl)
 	$(call top_stage,flow/common/taps.tcl)
 	$(call top_stage,flow/common/scan.tcl)
 	$(call top_stage,flow/top/pdn.tcl)

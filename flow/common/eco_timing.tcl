@@ -268,8 +268,30 @@ puts "eco_timing: design repair done, [expr {[llength [$block getInsts]] - $coun
 # inverter that drives a pin over eco_slew_target at any corner is replaced
 # by BUFx16f or INVx13 in the same threshold flavor, unless it is already at
 # least as strong. Clock nets are left to the clock tree stage.
+#
+# A partition's input pins carry the views' tighter budget (200 ps at the
+# top, VIEW_INPUT_SLEW in the partitions' config.mk), and the report reads
+# them only once they are over it. On T27 slice 0's and slice 2's
+# bound_score[0] (one INVx2, 66 um away) and the re-rank's scan_in[0] read
+# 232, 234 and 280 ps after routing. So a partition input pin counts as a
+# violator above ECO_PARTITION_SLEW_TARGET (the top's config.mk), the same
+# fraction of its budget as eco_slew_target is of the cells' limit.
+# ECO_PARTITION_CELLS names the partition masters.
 set eco_slew_target 280
 set eco_slew_limit 320
+set partition_cells [expr {[info exists ::env(ECO_PARTITION_CELLS)] ? $::env(ECO_PARTITION_CELLS) : {}}]
+set partition_inputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partition_cells} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend partition_inputs [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+if {[llength $partition_inputs] > 0 && ![info exists ::env(ECO_PARTITION_SLEW_TARGET)]} {
+    error "eco_timing: the level has partition pins and no ECO_PARTITION_SLEW_TARGET"
+}
 proc slew_violators {target} {
     set_max_transition $target [current_design]
     sta::redirect_string_begin
@@ -282,6 +304,19 @@ proc slew_violators {target} {
             lappend pins $pin
         } elseif {[regexp {VIOLATED} $line]} {
             error "eco_timing: slew report line not read: $line"
+        }
+    }
+    foreach pin_name $::partition_inputs {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1} {
+            error "eco_timing: partition pin $pin_name not found by the timer"
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            error "eco_timing: no slew read at $pin_name ($slew)"
+        }
+        if {$slew > $::env(ECO_PARTITION_SLEW_TARGET)} {
+            lappend pins $pin_name
         }
     }
     return [lsort -unique $pins]
@@ -319,8 +354,14 @@ foreach pin_name $slew_pins {
 # 175 um kept the BUFx3 drivers of the placement repair and read 359 to
 # 388 ps after routing, though none was over eco_slew_target here. So every
 # buffer or inverter weaker than BUFx16f or INVx13 whose farthest load lies
-# more than eco_long_net um away (Manhattan) is sized up as above.
+# more than eco_long_net um away (Manhattan) is sized up as above. A net
+# that reaches a partition input pin is long from eco_long_partition_net,
+# shorter by the ratio of the partition target to eco_slew_target.
 set eco_long_net 100.0
+set eco_long_partition_net $eco_long_net
+if {[info exists ::env(ECO_PARTITION_SLEW_TARGET)]} {
+    set eco_long_partition_net [expr {$eco_long_net * $::env(ECO_PARTITION_SLEW_TARGET) / $eco_slew_target}]
+}
 set long_upsized 0
 set units [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -334,15 +375,19 @@ foreach inst [$block getInsts] {
         lassign [$inst getLocation] x y
     }
     set farthest 0
+    set reach $eco_long_net
     foreach load [[$output getNet] getITerms] {
         if {![$load isInputSignal]} continue
+        if {[[[$load getInst] getMaster] getName] in $partition_cells} {
+            set reach $eco_long_partition_net
+        }
         lassign [$load getAvgXY] found load_x load_y
         if {!$found} {
             lassign [[$load getInst] getLocation] load_x load_y
         }
         set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
     }
-    if {$farthest > $eco_long_net * $units} {
+    if {$farthest > $reach * $units} {
         set cell [get_cells -quiet [$inst getName]]
         if {[llength $cell] != 1} {
             puts "eco_timing: long net driver [$inst getName] not found by the timer, left as it is"
@@ -367,11 +412,18 @@ puts "eco_timing: $upsized drivers sized up, [llength $slew_pins] pins over $eco
 # routed again with three times the width and twice the spacing on M7. The
 # deck forbids an M7 width that is an even multiple of the minimum
 # (M7.W.3), which T25a's twice-wide wires broke twice.
+#
+# The nets are chosen over eco_wide_target, below eco_slew_target: on T27
+# wire7628/A was under eco_slew_target here and read 346 ps after routing,
+# and 58 crossings read 272 to 320 ps. Partition pins count as above.
+set eco_wide_target 250
 if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
     create_ndr -name eco_wide -spacing {M7 *2} -width {M7 *3}
 }
 set widened {}
-foreach pin_name $slew_pins {
+set wide_pins [slew_violators $eco_wide_target]
+puts "eco_timing: [llength $wide_pins] pins over $eco_wide_target ps before widening"
+foreach pin_name $wide_pins {
     set pin [get_pins -quiet $pin_name]
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
     if {$net eq ""} continue

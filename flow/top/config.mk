@@ -116,6 +116,16 @@ export PORT_ORDER_EDGES = north
 # A strap end within a micron of the die's edge blocks a port above it
 export PORT_STRAP_END_REACH = 1.0
 
+# ECO slew target at partition input pins
+#
+# The partition views hold every data input to a 200 ps transition
+# (VIEW_INPUT_SLEW in flow/slice/config.mk and flow/rerank/config.mk). The
+# ECO stage treats a partition pin over 175 ps as it treats a cell pin over
+# 280 ps of the cells' 320 ps limit (flow/common/eco_timing.tcl); follow
+# VIEW_INPUT_SLEW if it changes.
+export ECO_PARTITION_CELLS = flurries_slice flurries_rerank
+export ECO_PARTITION_SLEW_TARGET = 175
+
 # Finishing
 #
 # The SRAM views and the PLL have no layout, so they stay empty cells.

@@ -416,7 +416,7 @@ puts "eco_timing: $upsized drivers sized up, [llength $slew_pins] pins over $eco
 # The nets are chosen over eco_wide_target, below eco_slew_target: on T27
 # wire7628/A was under eco_slew_target here and read 346 ps after routing,
 # and 58 crossings read 272 to 320 ps. Partition pins count as above.
-set eco_wide_target 250
+set eco_wide_target [expr {[info exists ::env(ECO_WIDE_TARGET)] ? $::env(ECO_WIDE_TARGET) : 250}]
 if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
     create_ndr -name eco_wide -spacing {M7 *2} -width {M7 *3}
 }
@@ -677,9 +677,16 @@ puts "eco_timing: wires of $destroyed nets removed"
 # ECO_GRID_SCRIPT names a script that draws the grid again on an input routed
 # before the grid stage last changed (the top's flow/top/regrid.tcl). It runs
 # with no signal wire in place, before the detailed route.
+#
+# The global routes were found on the old grid, so every net is then routed
+# globally again on the new one. On T28, which kept them, the detailed route
+# stood at 98 to 106 violations from its fifth to its tenth pass, most of
+# them shorts and spacing on M7, and was stopped.
 if {[info exists ::env(ECO_GRID_SCRIPT)] && $::env(ECO_GRID_SCRIPT) ne ""} {
     puts "eco_timing: supply grid drawn again by $::env(ECO_GRID_SCRIPT)"
     source $::env(ECO_GRID_SCRIPT)
+    with_blocks_as_core {global_route -congestion_iterations 10 {*}$congestion_args}
+    puts "eco_timing: every net routed globally again on the new grid"
 }
 
 # Route in detail to the router's normal iteration count

@@ -413,10 +413,14 @@ puts "eco_timing: $upsized drivers sized up, [llength $slew_pins] pins over $eco
 # deck forbids an M7 width that is an even multiple of the minimum
 # (M7.W.3), which T25a's twice-wide wires broke twice.
 #
-# The nets are chosen over eco_wide_target, below eco_slew_target: on T27
-# wire7628/A was under eco_slew_target here and read 346 ps after routing,
-# and 58 crossings read 272 to 320 ps. Partition pins count as above.
-set eco_wide_target [expr {[info exists ::env(ECO_WIDE_TARGET)] ? $::env(ECO_WIDE_TARGET) : 250}]
+# The nets are chosen over eco_wide_target (ECO_WIDE_TARGET, 280 ps by
+# default); partition pins count as above. A lower target was tried, since
+# on T27 wire7628/A read under 280 ps here and 346 ps after routing: at
+# 250 ps the stage widened 86 nets, and the detailed routes of T28 and
+# T29a did not converge (T28 stood at 98 to 106 violations, mostly on M7,
+# from its fifth pass; T29a took 20 minutes for its second pass at seven
+# threads). Both were stopped.
+set eco_wide_target [expr {[info exists ::env(ECO_WIDE_TARGET)] ? $::env(ECO_WIDE_TARGET) : 280}]
 if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
     create_ndr -name eco_wide -spacing {M7 *2} -width {M7 *3}
 }
@@ -678,15 +682,20 @@ puts "eco_timing: wires of $destroyed nets removed"
 # before the grid stage last changed (the top's flow/top/regrid.tcl). It runs
 # with no signal wire in place, before the detailed route.
 #
-# The global routes were found on the old grid, so every net is then routed
-# globally again on the new one. On T28, which kept them, the detailed route
-# stood at 98 to 106 violations from its fifth to its tenth pass, most of
-# them shorts and spacing on M7, and was stopped.
+# With ECO_GRID_GLOBAL_ROUTE set to 1, every net is then routed globally
+# again on the new grid. That costs the repair its footing: the repair
+# judged the unchanged nets on their extracted routes and the changed ones
+# on the kept global routes, and on T29b, routed that way, a scan output
+# missed setup by 6.6 ps and eight pins their slew limit (T27: none and
+# four). By default the global routes are kept, as the core's straps on M1
+# to M7 stand where they stood.
 if {[info exists ::env(ECO_GRID_SCRIPT)] && $::env(ECO_GRID_SCRIPT) ne ""} {
     puts "eco_timing: supply grid drawn again by $::env(ECO_GRID_SCRIPT)"
     source $::env(ECO_GRID_SCRIPT)
-    with_blocks_as_core {global_route -congestion_iterations 10 {*}$congestion_args}
-    puts "eco_timing: every net routed globally again on the new grid"
+    if {[info exists ::env(ECO_GRID_GLOBAL_ROUTE)] && $::env(ECO_GRID_GLOBAL_ROUTE)} {
+        with_blocks_as_core {global_route -congestion_iterations 10 {*}$congestion_args}
+        puts "eco_timing: every net routed globally again on the new grid"
+    }
 }
 
 # Route in detail to the router's normal iteration count

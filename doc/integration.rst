@@ -221,7 +221,7 @@ blocks M1 to M7 over it, and leaves M5 open only in a column above the PLL's pin
 in for its signals. The grid stage blocks M7 over the PLL except on the PLL's own straps. You must
 route no chip-level wire over the PLL and its ring.
 
-``VDDA`` and ``VSSA`` reach only the PLL. The grid stage (``flow/top/pdn.tcl``) gives them straps of
+``VDDA`` and ``VSSA`` reach only the PLL. The grid stage (``flow/top/grid.tcl``) gives them straps of
 their own over the PLL (M7 every 6.0 um, M8 every 8.0 um, M9 every 12.0 um), joined to the PLL's
 M6 pins, and the core mesh keeps 8 um away from the PLL on every layer. Each M9 strap of ``VDDA``
 and ``VSSA`` is a block pin. Each rail is fed by one dedicated bump, which the IR analysis places
@@ -281,8 +281,8 @@ adds it to the PLL instance (``signoff/flurries_top.limits.toml``).
 Power
 =====
 
-``VDD`` and ``VSS`` run as a mesh on M8 (horizontal) and M9 (vertical), 1.6 um wide every 10.8 um
-for each rail, down through M7 straps to each partition's M6 straps. The M9 straps are the block's
+``VDD`` and ``VSS`` run as a mesh on M8 (horizontal, 1.6 um wide every 5.4 um for each rail) and M9
+(vertical, 1.6 um wide every 10.8 um), down through M7 straps to each partition's M6 straps. The M9 straps are the block's
 ``VDD`` and ``VSS`` pins. The IR analysis feeds them from a checkerboard of bumps, 21.6 um columns
 and 25 um rows alternating between the rails (y 12.5 to 287.5 um), so each rail has a bump every
 43.2 um along a row, with none over the PLL and its ring. Each bump is taken as a pad 16 um across

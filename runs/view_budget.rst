@@ -127,6 +127,13 @@ Not done
 --------
 
 * The partitions' own sign-off still times their inputs from a BUFx4 edge, not at the budget
-  slew; their constraints and sign-off runs were not changed.
+  slew; their constraints and sign-off runs were not changed. A trial with each partition's
+  constraints changed to a 200 ps late input edge (``set_input_transition -max 200`` on the data
+  inputs, the BUFx4 kept for the early edge; ``signoff run signoff/NAME.toml --only timing -j 2``
+  in its own output folder, on the routed partitions of this checkout) met setup and hold at every
+  corner: slice setup +19.5 ps (+65.8 ps from the BUFx4 edge) and hold +13.8 ps, re-rank +58.3 /
+  +12.3 ps as before, and no input over its slew limit. The same runs failed the sign-off's
+  ``sdc`` check, which wants ``set_driving_cell`` on both edges of every input, so the change was
+  not kept.
 * The hand-off view of the top (``scripts/handoff/timing_model.tcl``) is still written at an
   ideal input edge and without pin limits.

@@ -659,9 +659,9 @@ branches with one repeater each, and 32 taps at the centres of their registers, 
 builder below the taps. Routed, its insertion from the pin is 225.7 ps at most at SS against the
 250 ps share. The re-rank's stock tree reaches 249.2 ps.
 
-On the top's layout of record T27 (ECO stage of ``23208cd``, ``runs/top_insertion.rst``)
-``make check-insertion`` gives 180.1 ps at the earliest sink, 472.8 ps on average and 569.8 ps at
-the latest, in slice 0, within 595 ps (estimates). The table below is from the older layout T15.
+On the top's layout of record T30 (ECO stage of ``8a4478d``, ``runs/top_insertion.rst``)
+``make check-insertion`` gives 168.1 ps at the earliest sink, 461.3 ps on average and 555.2 ps at
+the latest, in slice 0, within 595 ps (estimates; T27 180.1 / 472.8 / 569.8 ps). The table below is from the older layout T15.
 
 On the top's layout T15 ``make check-insertion`` gives these insertion delays from the PLL output at
 SS. All are estimates, and all are within 595 ps.

@@ -504,7 +504,7 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 0 (router)
      -
      - ``top_routing.rst``
-   * - top, T27: T26 with three-times-wide M7 on the widened nets (layout of record)
+   * - top, T27: T26 with three-times-wide M7 on the widened nets (layout of record until T30)
      - whole sign-off run (SIGNOFF OPEN, 27 passed)
      - +16.6
      - 0
@@ -512,6 +512,42 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      -
      - 0 (router), deck passes
      - 4,807
+     - ``top_routing.rst``
+   * - top, T28: T19's route, ECO with the new grid drawn again, partition pin target, 250 ps widening
+     - ECO's detailed route, stopped
+     -
+     -
+     -
+     -
+     - 98 (router, pass 9)
+     -
+     - ``top_routing.rst``
+   * - top, T29a: as T28, every net routed globally again after the grid
+     - ECO's detailed route, stopped
+     -
+     -
+     -
+     -
+     - 1,795 (router, pass 2)
+     -
+     - ``top_routing.rst``
+   * - top, T29b: as T29a with the 280 ps widening
+     - ECO stage's own report; layout checks of sign-off (ir, grid, routing, LVS)
+     - -6.6
+     - -7
+     - +10.2
+     -
+     - 0 (router)
+     -
+     - ``top_routing.rst``
+   * - top, T30: as T28 with the 280 ps widening, global routes kept (layout of record)
+     - whole sign-off run (SIGNOFF OPEN, 27 passed)
+     - +18.0
+     - 0
+     - +13.3
+     -
+     - 0 (router), deck passes
+     - 4,833
      - ``top_routing.rst``
    * - top, release 1.0 rebuild from a clean clone of ``d891761``
      - whole sign-off run (SIGNOFF FAIL, 22 passed)
@@ -637,3 +673,16 @@ check-insertion``, ``check-flat``, ``top-check``, ``check-vt`` and ``check-scan`
 T27 ran the stage of ``23208cd`` the same way; its whole sign-off run wrote the top's rows of
 ``signoff.csv`` (``--record``) after T25a's, and ``make check-insertion``, ``check-flat``,
 ``top-check``, ``check-vt`` and ``check-scan`` ran on it. ``pictures/top_routed.png`` now shows T27.
+
+T28 (twelve threads), T29a and T29b (seven threads each, side by side) ran the ECO stage with the
+grid drawn again (``ECO_GRID_SCRIPT=flow/top/regrid.tcl``) on T19's detailed route, each from a
+git worktree of its commit (``8ef7222``, ``2e9ef4a``) in a scratch build folder, since a run that
+reads the working tree picks up edits made while it runs (the first start of T28 stopped that
+way). T29b's layout checks ran with ``--only`` in their own output folder from a worktree whose
+build folder names T29b; their figures are not in ``signoff.csv``.
+
+T30 (twelve threads, worktree of ``8a4478d``) is the layout of record: its database was copied
+into the build folder, its whole sign-off run wrote the top's rows of ``signoff.csv``
+(``--record``) after T27's, and ``make check-insertion``, ``check-flat``, ``top-check``,
+``check-vt``, ``check-scan`` and ``check-density`` (on T19's placement and on the ECO stage's
+result) ran on it. ``pictures/top_routed.png`` now shows T30 (``make picture WIDTH=320``).

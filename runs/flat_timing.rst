@@ -380,3 +380,8 @@ On T27 (``runs/top_routing.rst``) the flat sessions meet setup and hold in every
 (function mode at SS +16.6 / +35.9 ps, at FF +180.9 / +13.1 ps). The budget misses are slice 3's
 ``rst_n`` (507.9 of 500 ps), the re-rank's ``result_ready`` (419.1 of 400 ps) and ``bound_valid``
 (612.8 of 400 ps) at SS, and ``bound_valid`` (448.8 of 400 ps) at TT.
+
+On T30 the flat sessions meet setup and hold in every mode and corner (function mode at SS
++16.4 / +34.9 ps, at FF +181.2 / +13.3 ps). The budget misses are slice 3's ``rst_n`` (500.4 of
+500 ps), the re-rank's ``result_ready`` (421.2 of 400 ps) and ``bound_valid`` (613.0 of 400 ps) at
+SS, and ``bound_valid`` (448.9 of 400 ps) at TT.

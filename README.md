@@ -8,19 +8,20 @@ read manager, and returns the 16 nearest codes of each query on an AXI4-Stream o
 holds four hardened scan slices, one hardened re-rank partition, the clock-domain crossings to the
 fabric clock and a black-box PLL.
 
-![Top level after routing (T27), with the partitions as abstracts](runs/pictures/top_routed.png)
+![Top level after routing (T30), with the partitions as abstracts](runs/pictures/top_routed.png)
 
 The design is **not signed off**. The slice and the re-rank each sign off (SIGNOFF PASS in every
-mode). The top's layout of record is T27: T19's detailed route with the timing ECO stage of this
-flow (`runs/top_routing.rst`). Its whole sign-off run ends SIGNOFF OPEN with 27 checks passed:
-setup and hold are met in every mode and corner (+16.6 / +13.1 ps), and the bench, coverage,
+mode). The top's layout of record is T30: T19's detailed route with the timing ECO stage of this
+flow, which also draws the supply grid of `flow/top/grid.tcl` again (`runs/top_routing.rst`). Its
+whole sign-off run ends SIGNOFF OPEN with 27 checks passed:
+setup and hold are met in every mode and corner (+18.0 / +13.3 ps), and the bench, coverage,
 mutants, equivalence, gate-level simulation, crossings, routing, LVS, clocks with the port skew,
 grid, levels and goals pass. The deck passes on the 286 of 1,426 windows that it ran (its markers
 in the 18 rules that stock blocks also break are not judged). Two checks stay open, each with its
-figure in `signoff/pending`: 4 pins over a slew limit at SS (the worst the re-rank's `scan_in[0]`
-at 0.28 ns against the views' 0.2 ns), and static IR of 2.78% on VDD and 4.05% on VSS against
-1.4%. Flat timing across both levels meets setup and hold everywhere, and the clock insertion
-(569.8 ps) and the top's utilization (51.9%) pass. T27 rests on partition
+figure in `signoff/pending`: one pin over its slew limit (the re-rank's `scan_in[0]` at 0.279 ns
+against the views' 0.2 ns), and static IR of 1.94% on VDD and 2.34% on VSS against 1.4% (T27:
+2.78% / 4.05%). Flat timing across both levels meets setup and hold everywhere, and the clock
+insertion (555.2 ps) and the top's utilization (52.1%) pass. T30 rests on partition
 layouts that the current flow does not rebuild exactly, and the clean rebuild of release 1.0
 (`doc/release.rst`) ends SIGNOFF FAIL at the top.
 Closed: the slice's and the re-rank's sign-off, and at the top setup, hold, routing, LVS, port
@@ -34,9 +35,10 @@ slice (`6f88add`, T8's band density and split buffers in `runs/top_routing.rst`)
 
 Figures come from the runs named beside them (records in `runs/`). The slice's and the re-rank's
 routed figures come from their rebuild on the flow of `96a57ba` (RTL of `0a57210`), signed off in
-this checkout. The top's routed figures come from T27: the RTL of `6f88add` (pair banks), T19's
-detailed route (flow of `ce32535`) and the ECO stage of `23208cd`, on the partitions' views at the
-200 ps input slew budget, with its whole sign-off run (`signoff run signoff/flurries_top.toml -j 12
+this checkout. The top's routed figures come from T30: the RTL of `6f88add` (pair banks), T19's
+detailed route (flow of `ce32535`) and the ECO stage of `8a4478d` with the grid of `88c076f` drawn
+again (`ECO_GRID_SCRIPT=flow/top/regrid.tcl`), on the partitions' views at the 200 ps input slew
+budget, with its whole sign-off run (`signoff run signoff/flurries_top.toml -j 12
 --record`). The commits
 behind earlier figures are listed at the end of `runs/README.rst`. Figures that rest on the kit's
 typical-only SRAM views are estimates.
@@ -50,47 +52,56 @@ typical-only SRAM views are estimates.
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
 | top setup slack, placed, SS | WNS >= -47 ps | +37.2 ps (T18, same placement flow as T19, estimate) | `runs/top_routing.rst` |
-| top setup / hold slack, routed | >= 0 | +16.6 / +13.1 ps in every mode and corner (T27, sign-off, estimate); flat across both levels +16.6 / +13.1 ps | whole sign-off run of T27, `make check-flat`, `runs/top_routing.rst` |
+| top setup / hold slack, routed | >= 0 | +18.0 / +13.3 ps in every mode and corner (T30, sign-off, estimate); flat across both levels +16.4 / +13.3 ps | whole sign-off run of T27, `make check-flat`, `runs/top_routing.rst` |
 | slice setup / hold slack, routed | >= 0 | +65.8 / +13.8 ps (estimate) | sign-off run of the slice (SIGNOFF PASS), `runs/partition_routing.rst` |
 | re-rank setup / hold slack, routed | >= 0 | +58.3 / +12.3 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/signoff.csv` |
 | die area | at most 140,000 um2 | 139,834 um2 | `doc/spec.rst`, Floorplan |
 | die aspect, long edge north | 1.5:1 | 457.92 x 305.37 um (1.4996:1) | `doc/spec.rst`, Floorplan |
-| utilization | 52% partitions, 54% top | slice 52.6%, re-rank 53.0% (routed); top 51.9% (T27, within 3 points; T21b 50.2%) | `doc/spec.rst`, `make top-check` |
-| placed density | no 10 um bin over 80% | T19 one bin of 120 at 83.4%, between the read-data SRAMs (T18: none over 80%) | `make check-density` |
-| SLVT share | at most 32% | slice 5.8%, re-rank 4.7%, top 7.0% (T27) | `make check-vt` |
+| utilization | 52% partitions, 54% top | slice 52.6%, re-rank 53.0% (routed); top 52.1% (T30, within 3 points; T27 51.9%) | `doc/spec.rst`, `make top-check` |
+| placed density | no 10 um bin over 80% | T19 one bin of 120 at 83.4%, between the read-data SRAMs (T18: none over 80%); after T30's ECO stage 26 bins | `make check-density` |
+| SLVT share | at most 32% | slice 5.8%, re-rank 4.7%, top 7.0% (T30) | `make check-vt` |
 | channels | at most 12 um | 2.592 um between the re-rank and each slice | `doc/spec.rst`, `make top-check` |
-| static IR drop | 0.6% partition, 1.4% top | slice 0.42%, re-rank VDD 0.32% / VSS 0.13% (estimates); top VDDA and VSSA pass, VDD 2.78% and VSS 4.05% (T27 with the bump checkerboard, estimate; T19 with the ECO and the old map 3.46% / 4.81%) | sign-off runs, `make check-ir` |
-| insertion delay from the PLL | at most 595 ps | top T27 mean 472.8 ps, max 569.8 ps in slice 0 (T21b 601.7 ps, when the clock root's cells stood 47 um apart, `runs/top_insertion.rst`; estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
+| static IR drop | 0.6% partition, 1.4% top | slice 0.42%, re-rank VDD 0.32% / VSS 0.13% (estimates); top VDDA and VSSA pass, VDD 1.94% and VSS 2.34% (T30 with the SRAMs' M7 straps, estimate; T27 2.78% / 4.05%) | sign-off runs, `make check-ir` |
+| insertion delay from the PLL | at most 595 ps | top T30 mean 461.3 ps, max 555.2 ps in slice 0 (T27 569.8 ps; T21b 601.7 ps, when the clock root's cells stood 47 um apart, `runs/top_insertion.rst`; estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 17, re-rank 26 / 17, top 29 / 17 | signoff mutants check |
 | code coverage of the bench | 90% lines and branches | top 98.4 / 97.0% | signoff coverage check |
-| DRC, LVS, routing | no error | slice and re-rank pass; top T27 passes routing, LVS and the deck (T25a had 2 markers of M7.W.3 on twice-wide M7) | sign-off runs, `runs/top_routing.rst` |
+| DRC, LVS, routing | no error | slice and re-rank pass; top T30 passes routing, LVS and the deck (T25a had 2 markers of M7.W.3 on twice-wide M7) | sign-off runs, `runs/top_routing.rst` |
 
 ## Open
 
-Figures here come from T27 and its whole sign-off run unless named otherwise.
+Figures here come from T30 and its whole sign-off run unless named otherwise.
 
-* Slew: 4 pins over at SS, 2 at TT and FF: the re-rank's `scan_in[0]` at 0.28 ns and slices 0
-  and 2 `bound_score[0]` at 0.232 and 0.234 ns against the views' 200 ps input budget, and
-  `wire7628/A` at 0.346 ns, the far end of a crossing of the re-rank, against 0.32 ns.
-* Static IR: VDD 2.78% and VSS 4.05% at the crossing SRAMs in the north band of the column (1.4%
-  allowed), with the bump checkerboard of 21.6 by 25 um.
-* Own scripts: `make check-flat` fails on port budgets alone (slice 3 `rst_n` 507.9 of 500 ps, the
-  re-rank's `result_ready` 419.1 and `bound_valid` 612.8 of 400 ps at SS, `bound_valid` 448.8 at
+* Slew: one pin over in every mode and corner, the re-rank's `scan_in[0]` at 0.279 ns at SS
+  against the views' 200 ps input budget, the far end of a 178 um crossing of the re-rank behind
+  a BUFx16f (T27: 4 pins). Widening every full-strength net over 250 ps instead of 280 ps (86 nets)
+  kept two detailed routes from converging (T28, T29a).
+* Static IR: VDD 1.94% and VSS 2.34% (1.4% allowed; T27 2.78% / 4.05%), with the bump
+  checkerboard of 21.6 by 25 um. The grid stage now gives each crossing SRAM M7 straps every
+  2.7 um, runs M8 every 5.4 um and draws the grid with the ports set aside (`flow/top/grid.tcl`,
+  `88c076f`), and the SRAMs read 0.8% to 1.2%. The worst points are the SRAMs' clock buffers at
+  the ends of the rows between the read-data SRAMs, 4 to 5 um along the rail from the nearest M5
+  strap's via. OpenROAD's own analysis puts core M5 straps every 2.7 um at 1.15% / 1.36% (an
+  estimate; that grid was not routed) (`runs/top_routing.rst`, T28 to T30).
+* Own scripts: `make check-flat` fails on port budgets alone (slice 3 `rst_n` 500.4 of 500 ps, the
+  re-rank's `result_ready` 421.2 and `bound_valid` 613.0 of 400 ps at SS, `bound_valid` 448.9 at
   TT); flat setup and hold are met in every mode and corner. `make check-density` finds one bin at
-  83.4% (T19's placement, which T27 keeps). `make check-insertion`, `top-check`, `check-vt` and
-  `check-scan` pass on T27.
+  83.4% on T19's placement, which T30 keeps; on the ECO stage's result 26 bins are over 80% (25 on
+  T27, the worst 96.3%), where the repair's cells and the removed top row's cells were legalized.
+  `make check-insertion`, `top-check`, `check-vt` and `check-scan` pass on T30.
 * The partitions' timing views now give setup at a 200 ps input slew and carry that limit
   (`runs/view_budget.rst`); the partitions' own sign-off still times their inputs from a BUFx4
-  edge, and the top's hand-off model is still written at an ideal input edge.
+  edge (a trial at a 200 ps late edge met timing, slice setup +19.5 ps, but sign-off's `sdc`
+  check wants a driving cell on both edges), and the top's hand-off model is still written at an
+  ideal input edge.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
-  and `make top-check`. `make handoff` ran on the release rebuild, not on T27.
+  and `make top-check`. `make handoff` ran on the release rebuild, not on T30.
 * Release 1.0 (`doc/release.rst`, tag `v1.0`) was rebuilt by `make signoff` from a clean clone of
   `d891761`. The slice and the re-rank sign off there and pass their `--release` runs. The top's
   rebuild does not repeat T19 with the ECO (the partitions' clock tree stage ordered the SRAM leaf
   buffers by object address) and ends SIGNOFF FAIL. The top has no `--release` run. After the
   release, the clock tree stage keeps the database's order and the top's fence settling sorts by
-  name; no full rebuild has run with these changes, and T27 rests on partition layouts and a
+  name; no full rebuild has run with these changes, and T30 rests on partition layouts and a
   detailed route that the current flow does not rebuild exactly.
 
 ## Choices made from the first results

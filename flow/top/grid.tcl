@@ -72,7 +72,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 # their sign-off powers, the bump points of signoff/flurries_top.toml) read
 # 1.15% on VDD and 1.18% on VSS, against 2.83% and 4.00% with T27's grid
 # drawn the same way; SRAM straps every 4 um with M8 at 10.8 um read 1.85%
-# and 2.19%.
+# and 2.19%. Sign-off on T30, routed with this grid, read 1.94% and 2.34%:
+# its clock buffers at the ends of the rows beside the SRAMs draw more than
+# the spread estimate gives them, 4 to 5 um along the rail from the nearest
+# M5 strap's via (runs/top_routing.rst, T28 to T30).
 define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {R0 MY} -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.8 -pitch 2.7 -offset 0.3 -nets {VDD VSS}

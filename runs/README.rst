@@ -679,7 +679,8 @@ grid drawn again (``ECO_GRID_SCRIPT=flow/top/regrid.tcl``) on T19's detailed rou
 git worktree of its commit (``8ef7222``, ``2e9ef4a``) in a scratch build folder, since a run that
 reads the working tree picks up edits made while it runs (the first start of T28 stopped that
 way). T29b's layout checks ran with ``--only`` in their own output folder from a worktree whose
-build folder names T29b; their figures are not in ``signoff.csv``.
+build folder names T29b; their figures are not in ``signoff.csv``. T29b's routed top is drawn in
+``pictures/top_routed_t29b.png`` (``make picture WIDTH=320``).
 
 T30 (twelve threads, worktree of ``8a4478d``) is the layout of record: its database was copied
 into the build folder, its whole sign-off run wrote the top's rows of ``signoff.csv``

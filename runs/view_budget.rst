@@ -130,7 +130,8 @@ Not done
   slew; their constraints and sign-off runs were not changed. A trial with each partition's
   constraints changed to a 200 ps late input edge (``set_input_transition -max 200`` on the data
   inputs, the BUFx4 kept for the early edge; ``signoff run signoff/NAME.toml --only timing -j 2``
-  in its own output folder, on the routed partitions of this checkout) met setup and hold at every
+  in its own output folder, from a worktree of ``8ef7222`` with that change, which was not
+  committed, on the routed partitions of this checkout) met setup and hold at every
   corner: slice setup +19.5 ps (+65.8 ps from the BUFx4 edge) and hold +13.8 ps, re-rank +58.3 /
   +12.3 ps as before, and no input over its slew limit. The same runs failed the sign-off's
   ``sdc`` check, which wants ``set_driving_cell`` on both edges of every input, so the change was

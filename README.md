@@ -52,7 +52,7 @@ typical-only SRAM views are estimates.
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
 | top setup slack, placed, SS | WNS >= -47 ps | +37.2 ps (T18, same placement flow as T19, estimate) | `runs/top_routing.rst` |
-| top setup / hold slack, routed | >= 0 | +18.0 / +13.3 ps in every mode and corner (T30, sign-off, estimate); flat across both levels +16.4 / +13.3 ps | whole sign-off run of T27, `make check-flat`, `runs/top_routing.rst` |
+| top setup / hold slack, routed | >= 0 | +18.0 / +13.3 ps in every mode and corner (T30, sign-off, estimate); flat across both levels +16.4 / +13.3 ps | whole sign-off run of T30, `make check-flat`, `runs/top_routing.rst` |
 | slice setup / hold slack, routed | >= 0 | +65.8 / +13.8 ps (estimate) | sign-off run of the slice (SIGNOFF PASS), `runs/partition_routing.rst` |
 | re-rank setup / hold slack, routed | >= 0 | +58.3 / +12.3 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/signoff.csv` |
 | die area | at most 140,000 um2 | 139,834 um2 | `doc/spec.rst`, Floorplan |
@@ -80,8 +80,8 @@ Figures here come from T30 and its whole sign-off run unless named otherwise.
   2.7 um, runs M8 every 5.4 um and draws the grid with the ports set aside (`flow/top/grid.tcl`,
   `88c076f`), and the SRAMs read 0.8% to 1.2%. The worst points are the SRAMs' clock buffers at
   the ends of the rows between the read-data SRAMs, 4 to 5 um along the rail from the nearest M5
-  strap's via. OpenROAD's own analysis puts core M5 straps every 2.7 um at 1.15% / 1.36% (an
-  estimate; that grid was not routed) (`runs/top_routing.rst`, T28 to T30).
+  strap's via. OpenROAD's own analysis of T29b's layout puts core M5 straps every 2.7 um at 1.15% /
+  1.36% (an estimate; that grid was not routed) (`runs/top_routing.rst`, T28 to T30).
 * Own scripts: `make check-flat` fails on port budgets alone (slice 3 `rst_n` 500.4 of 500 ps, the
   re-rank's `result_ready` 421.2 and `bound_valid` 613.0 of 400 ps at SS, `bound_valid` 448.9 at
   TT); flat setup and hold are met in every mode and corner. `make check-density` finds one bin at

@@ -281,11 +281,13 @@ set eco_slew_target 280
 set eco_slew_limit 320
 set partition_cells [expr {[info exists ::env(ECO_PARTITION_CELLS)] ? $::env(ECO_PARTITION_CELLS) : {}}]
 set partition_inputs {}
+set partition_iterms {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $partition_cells} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             lappend partition_inputs [$inst getName]/[[$iterm getMTerm] getName]
+            lappend partition_iterms $iterm
         }
     }
 }
@@ -424,6 +426,20 @@ set eco_wide_target [expr {[info exists ::env(ECO_WIDE_TARGET)] ? $::env(ECO_WID
 if {[$block findNonDefaultRule eco_wide] eq "NULL"} {
     create_ndr -name eco_wide -spacing {M7 *2} -width {M7 *3}
 }
+proc widen_net {db_net} {
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net getName] in $::widened} return
+    if {[llength [$db_net getITerms]] + [llength [$db_net getBTerms]] > 5} return
+    foreach iterm [$db_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_} $master -> kind drive]
+            && $drive >= ($kind eq "BUF" ? 16 : 13)} {
+            assign_ndr -ndr eco_wide -net [$db_net getName]
+            lappend ::widened [$db_net getName]
+            return
+        }
+    }
+}
 set widened {}
 set wide_pins [slew_violators $eco_wide_target]
 puts "eco_timing: [llength $wide_pins] pins over $eco_wide_target ps before widening"
@@ -431,18 +447,31 @@ foreach pin_name $wide_pins {
     set pin [get_pins -quiet $pin_name]
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
     if {$net eq ""} continue
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net getName] in $widened} continue
-    if {[llength [$db_net getITerms]] + [llength [$db_net getBTerms]] > 5} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        set master [[[sta::sta_to_db_inst [$driver instance]] getMaster] getName]
-        if {[regexp {^(BUF|INV)x([0-9]+)f?_ASAP7_75t_} $master -> kind drive]
-            && $drive >= ($kind eq "BUF" ? 16 : 13)} {
-            assign_ndr -ndr eco_wide -net [$db_net getName]
-            lappend widened [$db_net getName]
-        }
-    }
+    widen_net [$block findNet [get_full_name $net]]
 }
+
+# Widen the long nets into partition pins
+#
+# A net that reaches a partition input pin across a partition or a blocked
+# channel can take no buffer on its way, and the estimate here reads it
+# short of its routed slew: on T30 the net from wire9084 to
+# u_rerank/scan_in[0] ran 178 um along the re-rank's east side on M7, was
+# not chosen above, and sign-off read 279 ps at the pin against 200. So every
+# net to a partition input whose pins span more than eco_wide_partition_span
+# (ECO_WIDE_PARTITION_SPAN, 125 um by default, twice the partition reach of
+# the long-net step) is widened as above, whatever its estimated slew. On T30
+# four nets spanned more than 125 um, and the longest fill nets 121 um.
+set eco_wide_partition_span [expr {[info exists ::env(ECO_WIDE_PARTITION_SPAN)] ? $::env(ECO_WIDE_PARTITION_SPAN) : 125}]
+set long_partition_nets 0
+foreach iterm $partition_iterms {
+    set db_net [$iterm getNet]
+    set box [$db_net getTermBBox]
+    set span [expr {double([$box dx] + [$box dy]) / $units}]
+    if {$span <= $eco_wide_partition_span} continue
+    incr long_partition_nets
+    widen_net $db_net
+}
+puts "eco_timing: $long_partition_nets nets to partition pins span more than $eco_wide_partition_span um"
 puts "eco_timing: [llength $widened] nets widened on M7: [lrange $widened 0 19]"
 set count [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

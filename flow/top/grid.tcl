@@ -128,6 +128,143 @@ foreach shape $port_shapes {
 }
 puts "pdn: grid built with [llength $port_shapes] port shapes set aside"
 
+# Strap the row ends beside the SRAMs
+#
+# Rows between the crossing SRAMs end 2 um short of each SRAM (the macro
+# halo), and the core's M5 straps (5.4 um) leave those row ends up to 5 um
+# along their 18 nm rails from a via. The clock buffers of the SRAMs' clock
+# pins stand there, and sign-off read its worst static IR at them on T30
+# (1.94% on VDD, 2.34% on VSS). So each row end beside an SRAM without a
+# strap of its own within 1.2 um gets a VDD and a VSS strap on M5 just
+# inside it, with the core straps' via stacks to every rail and to the M6
+# straps it crosses. OpenROAD's static analysis with sign-off's instance
+# powers on T30's layout read 1.26% and 1.19% with these straps (an
+# estimate; runs/top_routing.rst, T31).
+proc row_end_straps {block tech} {
+    set dbu [$block getDbUnitsPerMicron]
+    set m2 [$tech findLayer M2]
+    set m5 [$tech findLayer M5]
+    set m6 [$tech findLayer M6]
+    set gap [expr {round(2.5 * $dbu)}]
+    set half [expr {round(0.06 * $dbu)}]
+    set step [expr {round(0.192 * $dbu)}]
+    set inset [expr {round(0.36 * $dbu)}]
+    set track [expr {round(0.048 * $dbu)}]
+    set reach [expr {round(1.2 * $dbu)}]
+
+    # Find the row ends beside SRAMs
+    #
+    # Each end is keyed by its x and the direction into the row.
+    set ends [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+            if {[$row_box xMax] <= [$box xMin] && [$row_box xMax] >= [$box xMin] - $gap} {
+                set key [list [$row_box xMax] -1]
+            } elseif {[$row_box xMin] >= [$box xMax] && [$row_box xMin] <= [$box xMax] + $gap} {
+                set key [list [$row_box xMin] 1]
+            } else {
+                continue
+            }
+            set span [list [$row_box yMin] [$row_box yMax]]
+            if {[dict exists $ends $key]} {
+                lassign [dict get $ends $key] low high
+                set span [list [expr {min($low, [$row_box yMin])}] [expr {max($high, [$row_box yMax])}]]
+            }
+            dict set ends $key $span
+        }
+    }
+    if {[dict size $ends] == 0} {
+        error "pdn: no row end beside an SRAM"
+    }
+
+    set added 0
+    foreach net_name {VDD VSS} order {0 1} {
+        set net [$block findNet $net_name]
+        set swire [lindex [$net getSWires] 0]
+
+        # Collect rails, straps and vias
+        set rails {}
+        set strap_xs {}
+        set m6_straps {}
+        set vias_at [dict create]
+        foreach wire [$net getSWires] {
+            foreach sbox [$wire getWires] {
+                if {[$sbox isVia]} {
+                    if {[$sbox getBlockVia] ne "NULL"} {
+                        set via [$sbox getBlockVia]
+                        dict set vias_at [lindex [$sbox getViaXY] 0] [[$via getBottomLayer] getName] $via
+                    }
+                    continue
+                }
+                set layer [$sbox getTechLayer]
+                if {$layer eq $m2 && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+                    lappend rails [list [$sbox xMin] [$sbox xMax] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+                } elseif {$layer eq $m5 && [$sbox getDY] > [$sbox getDX] && [$sbox getDX] == 2 * $half} {
+                    lappend strap_xs [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                } elseif {$layer eq $m6} {
+                    lappend m6_straps [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
+                }
+            }
+        }
+
+        # Take the vias of a core strap's stack
+        set vias {}
+        foreach x $strap_xs {
+            if {![dict exists $vias_at $x]} continue
+            set at [dict get $vias_at $x]
+            set complete 1
+            foreach bottom {M2 M3 M4 M5} {
+                if {![dict exists $at $bottom]} {
+                    set complete 0
+                }
+            }
+            if {$complete} {
+                set vias $at
+                break
+            }
+        }
+        if {$vias eq {}} {
+            error "pdn: no core strap of $net_name with vias from M2 to M6"
+        }
+
+        # Draw the straps and their vias
+        dict for {key span} $ends {
+            lassign $key x direction
+            lassign $span low high
+            set covered 0
+            foreach strap_x $strap_xs {
+                set inside [expr {$direction * ($strap_x - $x)}]
+                if {$inside >= $half && $inside < $reach} {
+                    set covered 1
+                }
+            }
+            if {$covered} continue
+            set center [expr {$x + $direction * ($inset + $order * $step)}]
+            set center [expr {round(double($center) / $track) * $track}]
+            odb::dbSBox_create $swire $m5 [expr {$center - $half}] $low [expr {$center + $half}] $high STRIPE
+            incr added
+            foreach rail $rails {
+                lassign $rail west east y
+                if {$y < $low || $y > $high || $center - $half < $west || $center + $half > $east} continue
+                foreach bottom {M2 M3 M4} {
+                    odb::dbSBox_create $swire [dict get $vias $bottom] $center $y STRIPE
+                }
+            }
+            foreach strap $m6_straps {
+                lassign $strap west east bottom_y top_y
+                if {$center - $half < $west || $center + $half > $east || $bottom_y < $low || $top_y > $high} continue
+                odb::dbSBox_create $swire [dict get $vias M5] $center [expr {($bottom_y + $top_y) / 2}] STRIPE
+            }
+        }
+    }
+    puts "pdn: [dict size $ends] row ends beside SRAMs, $added M5 straps added"
+}
+row_end_straps $block $tech
+
 # Make the PLL supply pins
 #
 # Macro grids get no block pins from pdngen, so the M9 straps of VDDA and

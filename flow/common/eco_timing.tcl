@@ -472,6 +472,52 @@ foreach iterm $partition_iterms {
     widen_net $db_net
 }
 puts "eco_timing: $long_partition_nets nets to partition pins span more than $eco_wide_partition_span um"
+
+# Shorten the port paths over their partition budgets
+#
+# ECO_BUDGET_REMOVE names hold cells to take out before the hold repair
+# below, which puts a delay back only on a branch that then needs one.
+# ECO_BUDGET_SIZES gives cells and their new masters in pairs, and
+# ECO_BUDGET_WIDE names drivers whose nets are widened as above. The names
+# belong to one route, so they are given with it (flow/top/t19_eco.mk),
+# and a name that is not found stops the stage. In a flat session on T30
+# with the changes of flow/top/t19_eco.mk (estimates: the hold cell stood
+# in by a BUFx2, the widened net by the coupling of T30's widened
+# crossings), the uses of the three ports over their budgets fell from
+# 613.0, 421.2 and 500.4 ps to 384.3, 392.0 and 495.4 ps at SS, with setup
+# and hold unchanged and +36.3 ps of hold at FF on the bound_valid fork.
+set budget_removed 0
+foreach name [expr {[info exists ::env(ECO_BUDGET_REMOVE)] ? $::env(ECO_BUDGET_REMOVE) : {}}] {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+        error "eco_timing: budget cell $name not found"
+    }
+
+    # An empty list would remove every buffer
+    rsz::remove_buffers_cmd $cell
+    incr budget_removed
+}
+set budget_sized 0
+foreach {name master} [expr {[info exists ::env(ECO_BUDGET_SIZES)] ? $::env(ECO_BUDGET_SIZES) : {}}] {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1 || [llength [get_lib_cells -quiet */$master]] == 0} {
+        error "eco_timing: budget cell $name or master $master not found"
+    }
+    replace_cell $cell $master
+    incr budget_sized
+}
+foreach name [expr {[info exists ::env(ECO_BUDGET_WIDE)] ? $::env(ECO_BUDGET_WIDE) : {}}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
+        error "eco_timing: budget driver $name not found"
+    }
+    set db_net [[$inst findITerm Y] getNet]
+    widen_net $db_net
+    if {[$db_net getName] ni $widened} {
+        error "eco_timing: the net of budget driver $name cannot be widened"
+    }
+}
+puts "eco_timing: port budgets, $budget_removed hold cells removed and $budget_sized cells resized"
 puts "eco_timing: [llength $widened] nets widened on M7: [lrange $widened 0 19]"
 set count [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

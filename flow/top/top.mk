@@ -174,9 +174,9 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb $(call content,flow/common/
 $(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb $(call content,flow/common/route.tcl)
 	$(call top_stage,flow/common/route.tcl)
 
-$(top_results)/6_final.gds: $(top_results)/5_3_timing.odb $(call content,flow/common/finish.tcl \
-		flow/top/names.tcl)
-	$(call top_stage,flow/common/finish.tcl) FINISH_ECO=$(abspath flow/top/names.tcl) \
+$(top_results)/6_final.gds: $(top_results)/5_3_timing.odb $(top_results)/5_4_swaps.tcl \
+		$(call content,flow/common/finish.tcl flow/top/finish.tcl flow/top/names.tcl)
+	$(call top_stage,flow/common/finish.tcl) FINISH_ECO=$(abspath flow/top/finish.tcl) \
 		FINISH_INPUT=5_3_timing.odb
 	$(top_gds) do-gds
 
@@ -190,6 +190,10 @@ $(top_results)/6_final.gds: $(top_results)/5_3_timing.odb $(call content,flow/co
 $(top_results)/5_3_timing.odb: $(top_results)/5_2_route.odb $(call content,flow/common/eco_timing.tcl \
 		flow/common/blocks_as_core.tcl)
 	$(call top_stage,flow/common/eco_timing.tcl)
+
+# Flavor swaps for the last slew misses, applied by the finishing stage
+$(top_results)/5_4_swaps.tcl: $(top_results)/5_3_timing.odb $(call content,flow/common/eco_swap.tcl)
+	$(call top_stage,flow/common/eco_swap.tcl)
 
 # One round only. A second round on the first's result (ECO_INPUT and
 # ECO_STEM name its files) routes every net again as well, and on T24 it took

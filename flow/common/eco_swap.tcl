@@ -102,6 +102,26 @@ foreach pin_name [slew_misses] {
     }
 }
 
+# Swap the named cells on port paths over their partition budgets
+#
+# ECO_SWAP_CELLS gives cells and their new flavors in pairs. The names
+# belong to one route, so they are given with it (flow/top/t19_eco.mk), and
+# a name that is not found, or a master that is not a flavor of the cell's
+# own, stops the stage.
+foreach {name master} [expr {[info exists ::env(ECO_SWAP_CELLS)] ? $::env(ECO_SWAP_CELLS) : {}}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL"} {
+        error "eco_swap: cell $name or master $master not found"
+    }
+    set before [[$inst getMaster] getName]
+    if {[regsub {_(R|L|SL)$} $before {}] ne [regsub {_(R|L|SL)$} $master {}]} {
+        error "eco_swap: $master is not a flavor of $name ($before)"
+    }
+    replace_cell [get_cells $name] $master
+    lappend swaps [list $name $master]
+    puts "eco_swap: $name from $before to $master (ECO_SWAP_CELLS)"
+}
+
 # Keep hold as it was
 #
 # A faster driver advances every path through it, so the swaps must not

@@ -30,3 +30,14 @@ export ECO_BUDGET_SIZES = hold6609 BUFx6f_ASAP7_75t_R \
     _30293_ AND4x2_ASAP7_75t_SL _31681_ NAND2x2_ASAP7_75t_SL _43144_ AND3x4_ASAP7_75t_SL \
     _26754_ INVx4_ASAP7_75t_L
 export ECO_BUDGET_WIDE = wire7612
+
+# Slice 3's rst_n over its budget on T32
+#
+# Flat timing of T32 read 508.8 ps of 500 at SS. The reset register is
+# clocked 78 ps after slice 3's mean, the path crosses the die from north to
+# south, and its last buffers wire7949 and wire7948 are BUFx16f of the
+# regular flavor. Swapped to the super-low flavor in a flat session on T32,
+# the use fell to 475.2 ps at SS (356.4 at TT, 288.8 at FF) with setup,
+# hold and slew unchanged. The swap stage (flow/common/eco_swap.tcl) applies
+# them at finishing, so the route stays as it is.
+export ECO_SWAP_CELLS = wire7949 BUFx16f_ASAP7_75t_SL wire7948 BUFx16f_ASAP7_75t_SL

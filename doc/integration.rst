@@ -313,17 +313,16 @@ block's bumps. The SRAMs are counted at fixed powers (specification, section Pow
    * - top
      - ``VDD``, ``VSS``
      - 351.1 mW for the whole block at TT, the partitions and SRAMs included (estimate)
-     - 1.94% / 2.34% against 1.4%, at the crossing SRAMs' clock buffers at row ends in the north
-       band (estimate)
-     - T30 whole sign-off run
+     - 1.26% / 1.19% against 1.4% (estimate)
+     - T33 whole sign-off run
    * - PLL
      - ``VDDA``, ``VSSA``
      - 2.5 mW (requirement)
-     - within 1.4%
-     - T30 whole sign-off run
+     - 0.62% / 0.27% against 1.4%
+     - T33 whole sign-off run
 
 The partition figures come from ``runs/partition_routing.rst`` and the top's from the whole sign-off
-run of T30 (``runs/top_routing.rst``). T11's 67.7 mW did not count the partitions. No figure yet gives the
+run of T33 (``runs/top_routing.rst``). T11's 67.7 mW did not count the partitions. No figure yet gives the
 drop of the two levels together.
 
 
@@ -481,26 +480,20 @@ The PLL's LEF, Liberty and simulation model are in ``views/`` and ``models/``.
 Open items
 ==========
 
-These come from the README, section Open, and from ``signoff/pending``. Figures are from T30 and
-its whole sign-off run (SIGNOFF OPEN, 27 passed), unless named otherwise. Setup and hold are met in every
-mode and corner (+18.0 / +13.3 ps), and routing, LVS, the port skew, the bench and the equivalence pass.
-The clean rebuild of release 1.0 ends SIGNOFF FAIL at the top (``doc/release.rst``).
+These come from the README, section Open, and from ``signoff/pending``. Figures are from T33 and
+its whole sign-off run (SIGNOFF PASS, 29 passed), unless named otherwise. Setup and hold are met in every
+mode and corner (+15.7 / +13.7 ps), and slew, static IR, routing, LVS, the port skew, the bench and
+the equivalence pass. The deck passes on the 286 of 1,426 windows that it ran (its markers in the 18
+rules that stock blocks also break are not judged). The clean rebuild of release 1.0 ends SIGNOFF
+FAIL at the top (``doc/release.rst``), and T33 is not a product of one ``make signoff`` rebuild.
 
-* The deck passes on the 286 of 1,426 windows that it ran (its markers in the 18 rules that stock blocks also break are not judged).
-* Slew is over its limit on one pin in every mode and corner: the re-rank's ``scan_in[0]``
-  (0.279 ns at SS) against the partitions' 200 ps input budget, the far end of a 178 um crossing
-  of the re-rank.
-* Static IR is 1.94% on ``VDD`` and 2.34% on ``VSS`` at the crossing SRAMs' clock buffers at the
-  ends of the rows between the read-data SRAMs, against 1.4%, with the bump checkerboard of
-  section Power (T27: 2.78% / 4.05%). ``VDDA`` and ``VSSA`` pass.
-* ``make check-insertion`` passes (555.2 ps in slice 0 against 595 ps, estimate), as do
+* ``make check-insertion`` passes (565.8 ps in slice 0 against 595 ps, estimate), as do
   ``make top-check`` (utilization 52.1%), ``check-vt`` and ``check-scan``.
-* Flat timing meets setup and hold in every mode and corner and fails only on port budgets:
-  slice 3's ``rst_n`` (500.4 of 500 ps) and the re-rank's ``result_ready`` (421.2 of 400 ps) and
-  ``bound_valid`` (613.0 of 400 ps at SS, 448.9 at TT); on ``bound_valid`` most of the use lies
-  in the top's path to the south hub, a hold buffer and a BUFx2 with 13 loads among it
+* Flat timing meets setup and hold and every partition port budget in every mode and corner
+  (slice 3's ``rst_n`` at 475.2 of 500 ps at SS, the closest)
   (``runs/flat_timing.rst``).
 * The partitions' timing views give setup at a 200 ps input slew and carry that limit on every data
   input; the chip must hold the same transition at the hand-off views' inputs
   (``runs/view_budget.rst``).
-* The placement has one bin of 120 at 83.4%, between the read-data SRAMs.
+* The placement has one bin of 120 at 83.4%, between the read-data SRAMs, and after the ECO
+  stage 26 bins are over 80%.

@@ -659,9 +659,10 @@ branches with one repeater each, and 32 taps at the centres of their registers, 
 builder below the taps. Routed, its insertion from the pin is 225.7 ps at most at SS against the
 250 ps share. The re-rank's stock tree reaches 249.2 ps.
 
-On the top's layout of record T30 (ECO stage of ``8a4478d``, ``runs/top_insertion.rst``)
-``make check-insertion`` gives 168.1 ps at the earliest sink, 461.3 ps on average and 555.2 ps at
-the latest, in slice 0, within 595 ps (estimates; T27 180.1 / 472.8 / 569.8 ps). The table below is from the older layout T15.
+On the top's layout of record T33 (ECO stage of ``ad4ce2b``, swap stage of ``a01a97d``,
+``runs/top_insertion.rst``)
+``make check-insertion`` gives 176.4 ps at the earliest sink, 469.4 ps on average and 565.8 ps at
+the latest, in slice 0, within 595 ps (estimates; T30 168.1 / 461.3 / 555.2 ps). The table below is from the older layout T15.
 
 On the top's layout T15 ``make check-insertion`` gives these insertion delays from the PLL output at
 SS. All are estimates, and all are within 595 ps.
@@ -707,6 +708,13 @@ read 2.78% on VDD and 4.05% on VSS at the SRAMs of the north band on T27. The gr
 signal ports set aside (``flow/top/grid.tcl``), because the ports stand where the pin step put them
 until the global route stage steps them clear of the straps, and drawn around them the grid left the
 column's top VSS rail without a via.
+
+The rows between the crossing SRAMs end 2 um short of each SRAM, and the core's M5 straps repeat
+every 5.4 um, so a strip of rows 6 um wide may hold its straps at one end only. Each row end beside
+an SRAM without a strap of its own within 1.2 um therefore gets a ``VDD`` and a ``VSS`` strap on M5
+just inside it, joined to every rail and to the M6 straps it crosses. The SRAMs' clock buffers stand
+at those ends: without the straps they lay 5 um along their rails from a via, and static IR read
+1.94% on ``VDD`` and 2.34% on ``VSS`` there (T30); with them, 1.26% and 1.19% (T32 and T33).
 
 The PLL has its own supply. Over the PLL and its ring only the PLL's ``VDDA`` and ``VSSA`` straps
 run, fed by two dedicated bumps and joined to no other net. The PLL takes 2.5 mW from ``VDDA`` at

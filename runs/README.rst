@@ -540,11 +540,38 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 0 (router)
      -
      - ``top_routing.rst``
-   * - top, T30: as T28 with the 280 ps widening, global routes kept (layout of record)
+   * - top, T30: as T28 with the 280 ps widening, global routes kept (layout of record until T32)
      - whole sign-off run (SIGNOFF OPEN, 27 passed)
      - +18.0
      - 0
      - +13.3
+     -
+     - 0 (router), deck passes
+     - 4,833
+     - ``top_routing.rst``
+   * - top, T31: T19's route, ECO with the row-end straps and the long partition nets widened
+     - ECO's detailed route, stopped by the kernel (memory)
+     -
+     -
+     -
+     -
+     - 28 (router, pass 7)
+     -
+     - ``top_routing.rst``
+   * - top, T32: T31's stage with the named port path cells (``flow/top/t19_eco.mk``), slew swap
+     - whole sign-off run (SIGNOFF PASS, 29 passed)
+     - +15.7
+     - 0
+     - +13.7
+     -
+     - 0 (router), deck passes
+     - 4,833
+     - ``top_routing.rst``
+   * - top, T33: T32 with two swaps on slice 3's reset path (layout of record)
+     - whole sign-off run (SIGNOFF PASS, 29 passed)
+     - +15.7
+     - 0
+     - +13.7
      -
      - 0 (router), deck passes
      - 4,833
@@ -682,8 +709,26 @@ way). T29b's layout checks ran with ``--only`` in their own output folder from a
 build folder names T29b; their figures are not in ``signoff.csv``. T29b's routed top is drawn in
 ``pictures/top_routed_t29b.png`` (``make picture WIDTH=320``).
 
-T30 (twelve threads, worktree of ``8a4478d``) is the layout of record: its database was copied
+T30 (twelve threads, worktree of ``8a4478d``) was the layout of record until T32: its database was copied
 into the build folder, its whole sign-off run wrote the top's rows of ``signoff.csv``
 (``--record``) after T27's, and ``make check-insertion``, ``check-flat``, ``top-check``,
 ``check-vt``, ``check-scan`` and ``check-density`` (on T19's placement and on the ECO stage's
 result) ran on it. ``pictures/top_routed.png`` now shows T30 (``make picture WIDTH=320``).
+
+T31 (twelve threads, worktree of ``91c6ab1``) was stopped by the kernel in its detailed route when
+T32's detailed route started beside it: two top routes do not fit in memory together. T32 (eight
+threads, worktree of ``ad4ce2b``, ``DESIGN_CONFIG=flow/top/t19_eco.mk``) ran the ECO stage; the
+swap stage and finishing then ran from a worktree of ``e3261d8``. Its database was copied into the
+build folder, its whole sign-off run ended SIGNOFF PASS and wrote the top's rows of ``signoff.csv``
+(``--record``), and ``make check-insertion``, ``check-flat``, ``top-check``, ``check-vt``,
+``check-scan`` and ``check-density`` (on the ECO stage's result) ran on it. T33 reran the swap stage
+and finishing from a worktree of ``a01a97d`` on a copy of T32's ECO database; it is the layout of
+record, its whole sign-off run wrote the top's rows of ``signoff.csv`` after T32's, the same own
+scripts ran on it, and ``pictures/top_routed.png`` shows it (``make picture WIDTH=320``; T30's
+picture is kept as ``pictures/top_routed_t30.png``).
+
+After T33's run, the slice's and the re-rank's whole sign-off runs (``signoff run
+signoff/flurries_slice.toml -j 8 --record`` and ``signoff/flurries_rerank.toml -j 3 --record``,
+own output folders, layouts unchanged) ran again on the same checkout and ended SIGNOFF PASS with
+27 checks each; their rows of ``signoff.csv`` did not change. ``make check-ir`` passes on the three
+levels' folders (slice 0.42% / 0.40%, re-rank 0.32% / 0.13%, top 1.26% / 1.19% / 0.62% / 0.27%).

@@ -385,3 +385,63 @@ On T30 the flat sessions meet setup and hold in every mode and corner (function 
 +16.4 / +34.9 ps, at FF +181.2 / +13.3 ps). The budget misses are slice 3's ``rst_n`` (500.4 of
 500 ps), the re-rank's ``result_ready`` (421.2 of 400 ps) and ``bound_valid`` (613.0 of 400 ps) at
 SS, and ``bound_valid`` (448.9 of 400 ps) at TT.
+
+T32
+---
+
+T30's three budget misses were traced in a flat session on T30 (the same reading as this check,
+``runs/top_routing.rst``, T31 and T32). The re-rank's ``bound_valid`` left its pin through two hold
+cells that the clock tree stage had put before the net's fork (``hold6611``, HB4xp67, 114 ps, and
+``hold6609``, a BUFx2 with 13 loads, 77 ps), though hold behind them had +82 ps at FF; its branch
+to the south hub then crossed the re-rank on an unwidened 180 um net (264 ps of slew, 87 ps of
+wire), and the south hub's register is clocked 86 ps before the re-rank's mean. ``result_ready``
+started at a register clocked 70 ps after the re-rank's mean and ran through an AND4x1, a NAND2x1
+with six loads and an AND3x1 on a path with +80 ps of slack, which no repair looks at. Slice 3's
+``rst_n`` left the reset register, clocked 74.5 ps after slice 3's mean, through an INVx2 with
+four loads. T32's ECO stage took out ``hold6611``, resized the other cells and widened the
+crossing (``flow/top/t19_eco.mk``); the flat session on T30 with those changes had given 384.3,
+392.0 and 495.4 ps at SS (an estimate: no route).
+
+On T32 the flat sessions meet setup and hold in every mode and corner (function mode at SS
++14.7 / +36.3 ps, at FF +179.7 / +13.7 ps). One budget is missed, slice 3's ``rst_n`` at SS:
+
+.. list-table:: Port budget use at SS, function mode (ps)
+   :header-rows: 1
+
+   * - Port
+     - Budget
+     - T30
+     - T32
+   * - re-rank ``bound_valid`` (output)
+     - 400
+     - 613.0
+     - under 362.9 (``bound_score[14]`` is now the re-rank's worst output)
+   * - re-rank ``result_ready`` (input)
+     - 400
+     - 421.2
+     - 389.7
+   * - slice 3 ``rst_n`` (input)
+     - 500
+     - 500.4
+     - 508.8
+
+``rst_n`` went the other way: its latest arrival rose by 13.8 ps while slice 3's mean clock rose
+by 5.4 ps (395.9 to 401.3 ps). At TT and FF every budget is met (``bound_valid`` at TT was
+448.9 ps on T30).
+
+T33
+---
+
+T33 is T32 with two more flavor swaps at finishing, ``wire7949`` and ``wire7948`` (the last two
+buffers of the reset path to slice 3, BUFx16f of the regular flavor) to the super-low flavor
+(``flow/top/t19_eco.mk``, ``runs/top_routing.rst``). A flat session on T32 had found the last
+buffer the slowest cell after the register (57.5 ps behind an 89.4 ps input slew) and given
+475.2 ps with both swapped. On T33 the check passes in every mode and corner::
+
+    flat_timing: budget u_slice3 input   475.2 ps of 500.0 at rst_n (312 timed ports, mean clock 401.3 ps) ok
+    flat_timing: RESULT top func SS setup_wns 14.7 setup_tns 0.0 hold_wns 36.3 hold_tns 0.0 budget_misses 0
+    flat_timing: PASS, top in every mode and corner
+
+Function mode reads +14.7 / +36.3 ps at SS, +118.5 / +22.7 ps at TT and +179.7 / +13.7 ps at FF;
+the re-rank's closest budgets are ``result_ready`` at 389.7 and ``bound_score[14]`` at 362.9 of
+400 ps at SS. The margins on ``result_ready`` (10.3 ps) and ``rst_n`` (24.8 ps) rest on one route.

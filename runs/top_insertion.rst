@@ -175,6 +175,7 @@ On T24 (the ECO stage of this pass on T19's detailed route, ``runs/top_routing.r
 ``make check-insertion`` passes: minimum 168.9 ps, mean 462.5 ps, maximum 557.2 ps in slice 0,
 against 595 ps (estimates; T21b 231.1 / 511.4 / 601.7 ps). T24 ran an intermediate version of
 the stage; the placement is that of ``057cb09`` and later. On T25a (``057cb09``) the check gave
-174.8 / 466.9 / 563.9 ps, on T27 (``23208cd``) 180.1 / 472.8 / 569.8 ps, and on T30 (``8a4478d``, the layout of record)
-168.1 / 461.3 / 555.2 ps. The root cells still move in
+174.8 / 466.9 / 563.9 ps, on T27 (``23208cd``) 180.1 / 472.8 / 569.8 ps, on T30 (``8a4478d``)
+168.1 / 461.3 / 555.2 ps, and on T32 (``ad4ce2b``) and T33 (the layout of record, the same clock tree) 176.4 / 469.4 /
+565.8 ps. The root cells still move in
 placement; keeping them together there was not changed, so the ECO stage is what holds them.

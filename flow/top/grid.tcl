@@ -138,8 +138,9 @@ puts "pdn: grid built with [llength $port_shapes] port shapes set aside"
 # strap of its own within 1.2 um gets a VDD and a VSS strap on M5 just
 # inside it, with the core straps' via stacks to every rail and to the M6
 # straps it crosses. OpenROAD's static analysis with sign-off's instance
-# powers on T30's layout read 1.26% and 1.19% with these straps (an
-# estimate; runs/top_routing.rst, T31).
+# powers on T30's layout read 1.26% and 1.19% with these straps, and
+# sign-off read the same on T32, routed with them (runs/top_routing.rst,
+# T31 and T32).
 proc row_end_straps {block tech} {
     set dbu [$block getDbUnitsPerMicron]
     set m2 [$tech findLayer M2]

@@ -8,24 +8,25 @@ read manager, and returns the 16 nearest codes of each query on an AXI4-Stream o
 holds four hardened scan slices, one hardened re-rank partition, the clock-domain crossings to the
 fabric clock and a black-box PLL.
 
-![Top level after routing (T30), with the partitions as abstracts](runs/pictures/top_routed.png)
+![Top level after routing (T33), with the partitions as abstracts](runs/pictures/top_routed.png)
 
-The design is **not signed off**. The slice and the re-rank each sign off (SIGNOFF PASS in every
-mode). The top's layout of record is T30: T19's detailed route with the timing ECO stage of this
-flow, which also draws the supply grid of `flow/top/grid.tcl` again (`runs/top_routing.rst`). Its
-whole sign-off run ends SIGNOFF OPEN with 27 checks passed:
-setup and hold are met in every mode and corner (+18.0 / +13.3 ps), and the bench, coverage,
-mutants, equivalence, gate-level simulation, crossings, routing, LVS, clocks with the port skew,
-grid, levels and goals pass. The deck passes on the 286 of 1,426 windows that it ran (its markers
-in the 18 rules that stock blocks also break are not judged). Two checks stay open, each with its
-figure in `signoff/pending`: one pin over its slew limit (the re-rank's `scan_in[0]` at 0.279 ns
-against the views' 0.2 ns), and static IR of 1.94% on VDD and 2.34% on VSS against 1.4% (T27:
-2.78% / 4.05%). Flat timing across both levels meets setup and hold everywhere, and the clock
-insertion (555.2 ps) and the top's utilization (52.1%) pass. T30 rests on partition
-layouts that the current flow does not rebuild exactly, and the clean rebuild of release 1.0
-(`doc/release.rst`) ends SIGNOFF FAIL at the top.
-Closed: the slice's and the re-rank's sign-off, and at the top setup, hold, routing, LVS, port
-skew, insertion and utilization. Open: slew, IR and the own-script misses under Open below.
+The design is **not signed off** as the requirements define it: every level passes `signoff`
+(SIGNOFF PASS), but not in one `make signoff` rebuild from a clean checkout, and one of the
+project's own scripts, the placed density, still misses on the top. The slice and the re-rank each sign off (SIGNOFF PASS
+in every mode, 27 checks each, run again on this checkout beside T33's run with the same figures). The top's layout of record is T33: T19's detailed route with the timing ECO stage
+of this flow, which draws the supply grid of `flow/top/grid.tcl` again and shortens the port paths
+that missed their budgets (`flow/top/t19_eco.mk`), followed by the flavor swap stage
+(`runs/top_routing.rst`, T31 to T33). Its whole sign-off run ends SIGNOFF PASS with 29 checks
+passed (frozen, antenna, rebuilt, faults and record do not apply). Setup and hold are met in every mode and corner (+15.7 / +13.7 ps), static IR reads 1.26% on VDD and 1.19% on VSS (T30 1.94% / 2.34%), and the
+bench, coverage, mutants, equivalence, gate-level simulation, crossings, routing, LVS, the deck on
+the windows it ran, clocks with the port skew, grid, slew, levels and goals pass. T32, the same
+database without the two reset path swaps, ended SIGNOFF PASS as well (29 passed). Flat timing
+across both levels meets setup and hold and every partition port budget in every mode and corner,
+and the clock insertion (565.8 ps), the top's utilization (52.1%), SLVT share and scan chains pass.
+Still open: the placed density (one bin of 120 at 83.4% on T19's placement, 26 over 80% after the
+ECO stage), listed in `signoff/pending`. T33 rests on
+partition layouts and a detailed route that the current flow does not rebuild exactly, and the
+clean rebuild of release 1.0 (`doc/release.rst`) ends SIGNOFF FAIL at the top.
 
 **RTL freeze** is declared at commit `0a57210`. One change was made after it, for a reason from the
 layout: the signals that every slice takes are registered once per slice pair rather than once per
@@ -35,11 +36,11 @@ slice (`6f88add`, T8's band density and split buffers in `runs/top_routing.rst`)
 
 Figures come from the runs named beside them (records in `runs/`). The slice's and the re-rank's
 routed figures come from their rebuild on the flow of `96a57ba` (RTL of `0a57210`), signed off in
-this checkout. The top's routed figures come from T30: the RTL of `6f88add` (pair banks), T19's
-detailed route (flow of `ce32535`) and the ECO stage of `8a4478d` with the grid of `88c076f` drawn
-again (`ECO_GRID_SCRIPT=flow/top/regrid.tcl`), on the partitions' views at the 200 ps input slew
-budget, with its whole sign-off run (`signoff run signoff/flurries_top.toml -j 12
---record`). The commits
+this checkout. The top's routed figures come from T33: the RTL of `6f88add` (pair banks), T19's
+detailed route (flow of `ce32535`), the ECO stage of `ad4ce2b` with `flow/top/t19_eco.mk` (the grid
+drawn again with the row-end straps of `91c6ab1`, the named port path cells) and the swap stage of
+`a01a97d`, on the partitions' views at the 200 ps input slew budget, with its whole sign-off run
+(`signoff run signoff/flurries_top.toml -j 12 --record`). The commits
 behind earlier figures are listed at the end of `runs/README.rst`. Figures that rest on the kit's
 typical-only SRAM views are estimates.
 
@@ -52,42 +53,36 @@ typical-only SRAM views are estimates.
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
 | top setup slack, placed, SS | WNS >= -47 ps | +37.2 ps (T18, same placement flow as T19, estimate) | `runs/top_routing.rst` |
-| top setup / hold slack, routed | >= 0 | +18.0 / +13.3 ps in every mode and corner (T30, sign-off, estimate); flat across both levels +16.4 / +13.3 ps | whole sign-off run of T30, `make check-flat`, `runs/top_routing.rst` |
+| top setup / hold slack, routed | >= 0 | +15.7 / +13.7 ps in every mode and corner (T33, sign-off, estimate; T32 +15.7 / +13.7 ps); flat across both levels +14.7 / +13.7 ps, every port budget met | whole sign-off runs of T33 and T32, `make check-flat`, `runs/top_routing.rst` |
 | slice setup / hold slack, routed | >= 0 | +65.8 / +13.8 ps (estimate) | sign-off run of the slice (SIGNOFF PASS), `runs/partition_routing.rst` |
 | re-rank setup / hold slack, routed | >= 0 | +58.3 / +12.3 ps (estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/signoff.csv` |
 | die area | at most 140,000 um2 | 139,834 um2 | `doc/spec.rst`, Floorplan |
 | die aspect, long edge north | 1.5:1 | 457.92 x 305.37 um (1.4996:1) | `doc/spec.rst`, Floorplan |
-| utilization | 52% partitions, 54% top | slice 52.6%, re-rank 53.0% (routed); top 52.1% (T30, within 3 points; T27 51.9%) | `doc/spec.rst`, `make top-check` |
-| placed density | no 10 um bin over 80% | T19 one bin of 120 at 83.4%, between the read-data SRAMs (T18: none over 80%); after T30's ECO stage 26 bins | `make check-density` |
-| SLVT share | at most 32% | slice 5.8%, re-rank 4.7%, top 7.0% (T30) | `make check-vt` |
+| utilization | 52% partitions, 54% top | slice 52.6%, re-rank 53.0% (routed); top 52.1% (T33, within 3 points) | `doc/spec.rst`, `make top-check` |
+| placed density | no 10 um bin over 80% | T19 one bin of 120 at 83.4%, between the read-data SRAMs (T18: none over 80%); after T33's ECO stage 26 bins | `make check-density` |
+| SLVT share | at most 32% | slice 5.8%, re-rank 4.7%, top 7.0% (T33) | `make check-vt` |
 | channels | at most 12 um | 2.592 um between the re-rank and each slice | `doc/spec.rst`, `make top-check` |
-| static IR drop | 0.6% partition, 1.4% top | slice 0.42%, re-rank VDD 0.32% / VSS 0.13% (estimates); top VDDA and VSSA pass, VDD 1.94% and VSS 2.34% (T30 with the SRAMs' M7 straps, estimate; T27 2.78% / 4.05%) | sign-off runs, `make check-ir` |
-| insertion delay from the PLL | at most 595 ps | top T30 mean 461.3 ps, max 555.2 ps in slice 0 (T27 569.8 ps; T21b 601.7 ps, when the clock root's cells stood 47 um apart, `runs/top_insertion.rst`; estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
+| static IR drop | 0.6% partition, 1.4% top | slice 0.42%, re-rank VDD 0.32% / VSS 0.13% (estimates); top VDD 1.26%, VSS 1.19%, VDDA 0.62%, VSSA 0.27% (T33 with the row-end straps, estimate; T30 1.94% / 2.34%) | sign-off runs, `make check-ir` |
+| insertion delay from the PLL | at most 595 ps | top T33 mean 469.4 ps, max 565.8 ps in slice 0 (T30 555.2 ps; T21b 601.7 ps, when the clock root's cells stood 47 um apart, `runs/top_insertion.rst`; estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 17, re-rank 26 / 17, top 29 / 17 | signoff mutants check |
 | code coverage of the bench | 90% lines and branches | top 98.4 / 97.0% | signoff coverage check |
-| DRC, LVS, routing | no error | slice and re-rank pass; top T30 passes routing, LVS and the deck (T25a had 2 markers of M7.W.3 on twice-wide M7) | sign-off runs, `runs/top_routing.rst` |
+| DRC, LVS, routing | no error | slice and re-rank pass; top T33 passes routing, LVS and the deck on the 286 of 1,426 windows it ran (T25a had 2 markers of M7.W.3 on twice-wide M7) | sign-off runs, `runs/top_routing.rst` |
 
 ## Open
 
-Figures here come from T30 and its whole sign-off run unless named otherwise.
+Figures here come from T33 and its whole sign-off run unless named otherwise.
 
-* Slew: one pin over in every mode and corner, the re-rank's `scan_in[0]` at 0.279 ns at SS
-  against the views' 200 ps input budget, the far end of a 178 um crossing of the re-rank behind
-  a BUFx16f (T27: 4 pins). Widening every full-strength net over 250 ps instead of 280 ps (86 nets)
-  kept two detailed routes from converging (T28, T29a).
-* Static IR: VDD 1.94% and VSS 2.34% (1.4% allowed; T27 2.78% / 4.05%), with the bump
-  checkerboard of 21.6 by 25 um. The grid stage now gives each crossing SRAM M7 straps every
-  2.7 um, runs M8 every 5.4 um and draws the grid with the ports set aside (`flow/top/grid.tcl`,
-  `88c076f`), and the SRAMs read 0.8% to 1.2%. The worst points are the SRAMs' clock buffers at
-  the ends of the rows between the read-data SRAMs, 4 to 5 um along the rail from the nearest M5
-  strap's via. OpenROAD's own analysis of T29b's layout puts core M5 straps every 2.7 um at 1.15% /
-  1.36% (an estimate; that grid was not routed) (`runs/top_routing.rst`, T28 to T30).
-* Own scripts: `make check-flat` fails on port budgets alone (slice 3 `rst_n` 500.4 of 500 ps, the
-  re-rank's `result_ready` 421.2 and `bound_valid` 613.0 of 400 ps at SS, `bound_valid` 448.9 at
-  TT); flat setup and hold are met in every mode and corner. `make check-density` finds one bin at
-  83.4% on T19's placement, which T30 keeps; on the ECO stage's result 26 bins are over 80% (25 on
-  T27, the worst 96.3%), where the repair's cells and the removed top row's cells were legalized.
-  `make check-insertion`, `top-check`, `check-vt` and `check-scan` pass on T30.
+* Own scripts: `make check-density` finds one bin at 83.4% on T19's placement, which T33 keeps;
+  on the ECO stage's result 26 bins are over 80% (the worst 96.3%), where the repair's cells and
+  the removed top row's cells were legalized. `make check-flat` passes on T33 with every partition
+  port budget met (slice 3 `rst_n` 475.2 of 500 ps, the re-rank's `result_ready` 389.7 of 400 ps
+  at SS); on T30 it had missed three (slice 3 `rst_n` 500.4, `result_ready` 421.2 and
+  `bound_valid` 613.0 ps), which T32's ECO stage and T33's swaps shortened by named cells
+  (`flow/top/t19_eco.mk`, `runs/flat_timing.rst`). `make check-insertion`, `top-check`,
+  `check-vt` and `check-scan` pass on T33.
+* The port path cells and swaps of `flow/top/t19_eco.mk` are named for T19's route and were
+  chosen from flat sessions, so a new route needs them found again; the ECO stage stops on a
+  name that it does not find.
 * The partitions' timing views now give setup at a 200 ps input slew and carry that limit
   (`runs/view_budget.rst`); the partitions' own sign-off still times their inputs from a BUFx4
   edge (a trial at a 200 ps late edge met timing, slice setup +19.5 ps, but sign-off's `sdc`
@@ -95,13 +90,13 @@ Figures here come from T30 and its whole sign-off run unless named otherwise.
   ideal input edge.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
-  and `make top-check`. `make handoff` ran on the release rebuild, not on T30.
+  and `make top-check`. `make handoff` ran on the release rebuild, not on T33.
 * Release 1.0 (`doc/release.rst`, tag `v1.0`) was rebuilt by `make signoff` from a clean clone of
   `d891761`. The slice and the re-rank sign off there and pass their `--release` runs. The top's
   rebuild does not repeat T19 with the ECO (the partitions' clock tree stage ordered the SRAM leaf
   buffers by object address) and ends SIGNOFF FAIL. The top has no `--release` run. After the
   release, the clock tree stage keeps the database's order and the top's fence settling sorts by
-  name; no full rebuild has run with these changes, and T30 rests on partition layouts and a
+  name; no full rebuild has run with these changes, and T33 rests on partition layouts and a
   detailed route that the current flow does not rebuild exactly.
 
 ## Choices made from the first results

@@ -12,21 +12,23 @@ fabric clock and a black-box PLL.
 
 The design is **not signed off** as the requirements define it: every level passes `signoff`
 (SIGNOFF PASS), but not in one `make signoff` rebuild from a clean checkout, and one of the
-project's own scripts, the placed density, still misses on the top. The slice and the re-rank each sign off (SIGNOFF PASS
-in every mode, 27 checks each, run again on this checkout beside T33's run with the same figures). The top's layout of record is T33: T19's detailed route with the timing ECO stage
-of this flow, which draws the supply grid of `flow/top/grid.tcl` again and shortens the port paths
-that missed their budgets (`flow/top/t19_eco.mk`), followed by the flavor swap stage
+project's own scripts, the placed density, still misses on the top. The slice and the re-rank each
+sign off (SIGNOFF PASS in every mode, 27 checks each, run again on this checkout beside T33's run
+with the same figures). The top's layout of record is T33: T19's detailed route with the timing ECO
+stage of this flow, which draws the supply grid of `flow/top/grid.tcl` again and shortens the port
+paths that missed their budgets (`flow/top/t19_eco.mk`), followed by the flavor swap stage
 (`runs/top_routing.rst`, T31 to T33). Its whole sign-off run ends SIGNOFF PASS with 29 checks
-passed (frozen, antenna, rebuilt, faults and record do not apply). Setup and hold are met in every mode and corner (+15.7 / +13.7 ps), static IR reads 1.26% on VDD and 1.19% on VSS (T30 1.94% / 2.34%), and the
-bench, coverage, mutants, equivalence, gate-level simulation, crossings, routing, LVS, the deck on
-the windows it ran, clocks with the port skew, grid, slew, levels and goals pass. T32, the same
-database without the two reset path swaps, ended SIGNOFF PASS as well (29 passed). Flat timing
-across both levels meets setup and hold and every partition port budget in every mode and corner,
-and the clock insertion (565.8 ps), the top's utilization (52.1%), SLVT share and scan chains pass.
-Still open: the placed density (one bin of 120 at 83.4% on T19's placement, 26 over 80% after the
-ECO stage), listed in `signoff/pending`. T33 rests on
-partition layouts and a detailed route that the current flow does not rebuild exactly, and the
-clean rebuild of release 1.0 (`doc/release.rst`) ends SIGNOFF FAIL at the top.
+passed (frozen, antenna, rebuilt, faults and record do not apply). Setup and hold are met in every
+mode and corner (+15.7 / +13.7 ps), static IR reads 1.26% on VDD and 1.19% on VSS (T30 1.94% /
+2.34%), and the bench, coverage, mutants, equivalence, gate-level simulation, crossings, routing,
+LVS, the deck on the windows it ran, clocks with the port skew, grid, slew, levels and goals pass.
+T32, the same database without the two reset path swaps, ended SIGNOFF PASS as well (29 passed).
+Flat timing across both levels meets setup and hold and every partition port budget in every mode
+and corner, and the clock insertion (565.8 ps), the top's utilization (52.1%), SLVT share and scan
+chains pass. Still open: the placed density (one bin of 120 at 83.4% on T19's placement, 26 over
+80% after the ECO stage), listed in `signoff/pending`. T33 rests on partition layouts and a
+detailed route that the current flow does not rebuild exactly, and the clean rebuild of release 1.0
+(`doc/release.rst`) ends SIGNOFF FAIL at the top.
 
 **RTL freeze** is declared at commit `0a57210`. One change was made after it, for a reason from the
 layout: the signals that every slice takes are registered once per slice pair rather than once per

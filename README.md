@@ -84,7 +84,9 @@ Figures here come from T33 and its whole sign-off run unless named otherwise.
   `check-vt` and `check-scan` pass on T33.
 * The port path cells and swaps of `flow/top/t19_eco.mk` are named for T19's route and were
   chosen from flat sessions, so a new route needs them found again; the ECO stage stops on a
-  name that it does not find.
+  name that it does not find. Some margins rest on this one route: `wire5375/A` is 1.4 ps under
+  its 320 ps slew limit (after the swap stage), `result_ready` 10.3 ps and slice 3 `rst_n`
+  24.8 ps under their budgets.
 * The partitions' timing views now give setup at a 200 ps input slew and carry that limit
   (`runs/view_budget.rst`); the partitions' own sign-off still times their inputs from a BUFx4
   edge (a trial at a 200 ps late edge met timing, slice setup +19.5 ps, but sign-off's `sdc`

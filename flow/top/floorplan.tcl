@@ -55,15 +55,21 @@ puts [format "floorplan: slice %.3f x %.3f um, re-rank %.3f x %.3f um" \
 # slices 1 and 3 and the fill trunk to the south hubs run without crossing
 # the re-rank. The die height follows from the width at 1.5:1 in whole rows,
 # and the top block takes what the re-rank and the PLL region leave. The PLL
-# region holds the PLL with its 8 um ring (44 um) and a band of 8.4 um above
-# it where the nets of slices 1 and 3 turn.
+# region holds the PLL with its 8 um ring (44 um) and a band of 14.86 um
+# above it, where the nets between the region's two halves and those of
+# slices 1 and 3 turn.
+#
+# Widen the band to 24 rows more than T34's 8.38 um, because 247 nets run
+# between the region's halves and 97 more end in the strip over the ring,
+# and T34's global route overflowed by 185 at the band's west end, where its
+# detailed route left 242 violations.
 set channel_width $::env(TOP_CHANNEL)
 set row_height 0.27
 set column_west $slice_width
 set column_east [expr {$slice_width + $rerank_width + 2 * $channel_width}]
 set die_width [expr {2 * $slice_width + $rerank_width + 2 * $channel_width}]
 set die_height [expr {$row_height * round($die_width / 1.5 / $row_height)}]
-set pll_region_height 52.38
+set pll_region_height 58.86
 set top_block_height [expr {$die_height - $rerank_height - $pll_region_height}]
 puts [format "floorplan: die %.3f x %.3f um, aspect %.4f, channels %.3f um, top block %.3f um, PLL region %.3f um" \
     $die_width $die_height [expr {$die_width / $die_height}] $channel_width $top_block_height $pll_region_height]

@@ -55,10 +55,12 @@ cts-slice cts-rerank: cts-%:
 route-slice route-rerank: route-%:
 	$(call stage,$*,flow/common/global_route.tcl)
 	$(call stage,$*,flow/common/route.tcl)
+	$(call stage,$*,flow/common/route_edit.tcl)
 	$(call stage,$*,flow/common/eco.tcl) CORNERS=typical
 
 finish-slice finish-rerank: finish-%:
-	$(call stage,$*,flow/common/finish.tcl) FINISH_ECO=$(abspath $(call results,$*))/5_3_eco.tcl
+	$(call stage,$*,flow/common/finish.tcl) FINISH_ECO=$(abspath $(call results,$*))/5_3_eco.tcl \
+		FINISH_INPUT=5_2_route_edit.odb
 	$(call orfs,$*) do-gds
 
 # Timing views and abstract for the top, one corner a session

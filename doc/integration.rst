@@ -55,7 +55,7 @@ and the PLL region at the south. The table gives the lower-left corner of each p
    * - ``u_rerank``
      - ``flurries_rerank``
      - 105.408 x 171.45
-     - 176.256, 52.38
+     - 176.256, 58.86
      - R0, data ports north, clock pin south
    * - ``u_pll``
      - ``cluster_pll``
@@ -64,12 +64,12 @@ and the PLL region at the south. The table gives the lower-left corner of each p
      - R0, pins north
    * - top block
      -
-     - 110.592 x 81.54
-     - 173.664, 223.83
+     - 110.592 x 75.06
+     - 173.664, 230.31
      -
    * - PLL region
      -
-     - 110.592 x 52.38
+     - 110.592 x 58.86
      - 173.664, 0
      -
 

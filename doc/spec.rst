@@ -460,7 +460,7 @@ gap between the north and south slices are cut back to the column.
 
                   north edge: s_axis | m_axis | m_axi, over the top block
   +------------------------+------------------------+------------------------+
-  | slice 0 (R0)     ports |  top block, 81.54 um   | ports     slice 2 (MY) |
+  | slice 0 (R0)     ports |  top block, 75.06 um   | ports     slice 2 (MY) |
   |                        |  hubs 0 and 2, north   |                        |
   |                        |  pair bank, core       |                        |
   |                        +--+------------------+--+                        |
@@ -469,7 +469,7 @@ gap between the north and south slices are cut back to the column.
   | slice 1 (MX)           |ch|  data ports north,|ch|         slice 3 (R180) |
   |                        |  |  clock pin south |  |                        |
   |                        +--+------------------+--+                        |
-  |                  ports |  PLL region, 52.38 um  | ports                  |
+  |                  ports |  PLL region, 58.86 um  | ports                  |
   |                        |  ring, clock root,     |                        |
   |                        |  hubs 1 and 3, south   |                        |
   |                        |  pair bank             |                        |
@@ -532,9 +532,10 @@ The sizes are chosen in this order:
    140,000 um\ :sup:`2` at 1.5:1 allows a die 458.26 um wide, so the column can widen by 5.52 um.
    Two channels of 2.592 um (six steps of 0.432 um, site and M5 pitch) give a die of 457.92 um,
    and 1,131 rows make it 305.37 um tall.
-#. The PLL region is 52.38 um high. It holds the 44 um ring block with a band of 8.38 um above
-   it, where the nets between its two halves turn and the clock root sits.
-#. The top block takes the remaining 305.37 - 171.45 - 52.38 = 81.54 um.
+#. The PLL region is 58.86 um high. It holds the 44 um ring block with a band of 14.86 um above
+   it, where the nets between its two halves turn and the clock root sits. About 350 nets turn
+   there, and the first band of 8.38 um overflowed in global route (T34).
+#. The top block takes the remaining 305.37 - 171.45 - 58.86 = 75.06 um.
 
 The extra width went to channels rather than to a wider re-rank. Both widen the top block and the
 PLL region equally, and differ only in who owns the strip beside the re-rank. The top needs rows

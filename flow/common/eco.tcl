@@ -1,7 +1,7 @@
 # Clock slew ECO stage
 
 set ::clock_tree_built 1
-set input 5_2_route.odb
+set input 5_2_route_edit.odb
 source flow/common/open.tcl
 set block [ord::get_db_block]
 set limit $::env(ECO_CLOCK_SLEW)

@@ -60,6 +60,9 @@ export ECO_CLOCK_SLEW = 60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# Wire edits for the detailed route's last markers (flow/common/route_edit.tcl)
+export ROUTE_EDITS = flow/slice/route_edits.tcl
+
 # Placement
 export PLACE_DENSITY = 0.62
 

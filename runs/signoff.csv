@@ -30,7 +30,7 @@ flurries_slice,power_mw,61.0457
 flurries_slice,setup_slack_ns,0.008371
 flurries_slice,synth_cells,30067
 flurries_slice,timed_endpoints,32625
-flurries_slice,wire_length_um,283629
+flurries_slice,wire_length_um,283630
 flurries_top,bench_reload_cycles,1088
 flurries_top,bench_rerank_cycles,32
 flurries_top,bench_scan_candidates,32

@@ -630,6 +630,15 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 2 (router)
      - 4,639
      - ``port_mends.rst``
+   * - slice R2d, R2c with the wire edit of ``rdata_out[47]`` (``1640378``)
+     - whole sign-off run (SIGNOFF PASS, 27 passed)
+     - +8.4
+     - 0
+     - +13.4
+     - 0
+     - 0 (router and sign-off), deck passes
+     - 4,639
+     - ``port_mends.rst``
    * - top, T34: rebuild for the mended RTL on slice R2a's views
      - ECO stage's detailed route, stopped after 16 passes
      - -64.4 (first detailed route, extracted)

@@ -3,7 +3,7 @@ Port faults and the rebuild on the mended RTL
 
 Five faults at the cluster's ports were mended in the RTL, each with a bench test that fails
 before the mend and passes after it, and every level was then built again from an empty build
-folder (slice R2, re-rank R2, top T34). The flat timing check now derates the partitions' SRAM
+folder (slice R2a to R2d, re-rank R2, top T34 and T35). The flat timing check now derates the partitions' SRAM
 views by 10% as the partitions' own constraints do.
 
 Faults and mends
@@ -143,6 +143,56 @@ The run wrote the slice's rows of ``signoff.csv`` (``--record``). R2c is drawn i
 ``pictures/slice_routed_r2c.png`` and re-rank R2 in ``pictures/rerank_routed_r2.png``. On R2c and
 R2, ``make check-vt`` (4.2% and 4.7%), ``check-ir`` and ``check-scan`` (4,711 and 3,088 scan flops
 on 2 chains each) pass.
+
+Slice R2d
+---------
+
+The router's wire for ``rdata_out[47]`` left the pin east on M4, climbed on M3 to the track between
+the pins of bits 48 and 49, and turned up to M5 there. Its M4 patch at that turn reached x = 91.011
+um, the pins' east edge, and drew the two end-of-line markers (the DEF of R2c reads
+``NEW M4 ( 91068 102780 ) RECT ( -57 -12 -23 12 )``). The router kept that access through every
+pass.
+
+A reroute of the net by the detailed router on R2c's routed database (incremental global route
+for the one net, a keep-out box over the two pins) was tried first and stopped: the router stopped
+on ``[ERROR DRT-1231] Pin u_filter.bound_table\[385\]$_SDFFE_PN1P_/SE does not have access point``,
+and after that net was routed again as well, its first pass ended at 9,521 violations and its
+second at 13,941, so it was routing the slice again rather than one net.
+
+The route edit stage (``flow/common/route_edit.tcl``, ``1640378``) therefore draws the net again
+from committed paths (``flow/slice/route_edits.tcl``): from the pin east on the pin's own M4 track
+to the free M5 track at x = 91.452 um, up to the net's M6 track, and from there the router's own
+wire to the load. The stage takes only markers that an edit names, and checks the rules within 2
+um of each edited wire with the router's own checker::
+
+    route_edit: 2 markers in build/flow/slice/reports/asap7/flurries_slice/base/5_2_route_drc.rpt
+    route_edit: g_lane\[0\].u_lane.factor_word\[47\] drawn again, 19 paths
+    route_edit: 0 markers within 2 um of g_lane\[0\].u_lane.factor_word\[47\]
+
+The same check read the two markers on R2c's wire. With the M5 track at x = 91.260 um
+(``tests/cases/route_edits_occupied_track.tcl``) the stage stops::
+
+    route_edit: 1 markers within 2 um of g_lane\[0\].u_lane.factor_word\[47\]
+    Error: route_edit.tcl, 127 route_edit: the edit of g_lane\[0\].u_lane.factor_word\[47\] breaks a rule
+
+The router's checker run over the whole slice reads 300 markers on R2c and 298 on the edited
+database, the same 298 less the two at this net. The other 298 (corner spacing, end of line,
+spacing and width at many places) appear in neither the router's report nor sign-off's routing
+check, so the stage checks only around its edits.
+
+The clock slew stage, finishing, the GDS and the three timing views then ran again (``make
+finish-slice views-slice`` from ``1640378``). The views are byte for byte those of R2c, and the
+abstract that the top reads is the same file, so the top built on R2c's abstract stands. The
+whole sign-off run (``signoff run signoff/flurries_slice.toml -j 6 --record``, from ``49506bf``)
+ended::
+
+    PASS  routing      5 of 5 items passed, 669 s
+    SIGNOFF PASS flurries_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +8.4 ps, hold +13.4 ps, cell area 4,639 um2 and the mutant score (27 of 30, 18 of 20) are
+R2c's. On R2d, ``make check-vt`` (4.2%), ``check-ir`` (0.45% VDD, 0.38% VSS) and ``check-scan``
+(2 chains, 4,711 flops) pass. No new picture was drawn, because R2d differs from R2c only in this
+one wire.
 
 Top T34
 -------

@@ -233,3 +233,65 @@ so no sign-off or own script beyond
 T34 was built on slice R2a's abstract. The slice's pins follow its netlist, and 357 of R2c's 366
 pins stand elsewhere than R2a's, so the top must be built again on the abstract of the slice that
 it is signed off with.
+
+Top T35
+-------
+
+T34's route failed where the PLL region's two halves meet over the ring. Of the top's nets, 247
+join the region's west and east channels (alternate registers of the south pair bank drive slice 1
+and slice 3, so each one crosses), and 97 more end in the strip over the ring (the PLL's pins and
+the clock root). All of them pass the band between the ring and the re-rank, which was 8.38 um
+tall, and T34's global route overflowed there (185, 1 to 6 a cell at the band's west end), its
+divider nets entered the ring from the west, and its detailed routes left shorts at the PLL pins
+and on the re-rank's M6 obstruction beside them.
+
+``915be35`` makes the PLL region 58.86 um tall (24 rows more), so the band is 14.86 um and the top
+block 75.06 um. The die, the ring and the PLL's place are unchanged. T35 ran from that commit in a
+worktree at 8 threads, on the synthesized netlist of ``979a1b4`` and on slice R2c's abstract (the
+same file as R2d's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T34
+     - T35
+   * - global route overflow, first pass
+     - 185
+     - 14
+   * - global route overflow, after repair
+     - 185
+     - 5 (2 at the PLL's pin column, 3 beside the crossing SRAMs)
+   * - setup / hold at global route (ps)
+     - -16.8 / +15.0
+     - +1.1 / +14.8
+   * - detailed route, passes 0 to 6
+     - 12,824 ... 243, 242
+     - 13,941, 2,900, 2,363, 206, 40, 11, 11
+   * - ECO stage, before (slow setup / fast hold, ps)
+     - -64.4 / +11.1, 19 slew misses
+     - +12.1 / +9.2, 46 slew misses
+   * - ECO route
+     - 12,817 ... 155 after 16 passes, stopped
+     - 15,326, 3,357, 2,598, 279, 122, 57, 23 ... 5 ... 3 after 64 passes
+   * - ECO stage, after (slow setup / fast hold, ps)
+     -
+     - -26.2 / +13.5, 7 slew misses; after the swap stage -11.7 ps and 4
+
+The three markers left by the ECO route are at the ring. ``u_clocking.clk_ungated`` runs from the
+clock mux over the ring's corner to the slew buffer ``load_slew9272`` that the ECO's design repair
+put at the ring's east edge, and dips into the ring on M4 and M3 on its way. The net of
+``divider[0]``, the westmost PLL pin, leaves the pin on M5 and jogs on M4 inside the ring, since its
+M5 track stands 0.2 um from the ring's M5 blockage. ``make top-check`` reads both nets in the
+keep-out (``MISS signal net u_clocking.clk_ungated has a wire in the PLL keep-out``).
+
+The four slew misses are far ends of crossings of the re-rank from the top block to the south
+edge, two of them the paths of ``scan_out[1]`` and ``scan_out[0]`` (234 um and 238 um, unwidened),
+and the setup miss is ``scan_out[1]`` on the first of them. T35's whole sign-off run (``signoff run
+signoff/flurries_top.toml -j 7``, from ``8af38ad``) read::
+
+    FAIL  electrical   10 of 19 items passed, 495 s
+            fail slew/func/SS: 4 pins over; worst output9787/A 0.3596 ns (at most 0.32), output9790/A 0.3496 ns (at most 0.32)
+    FAIL  slack        71 of 72 items passed, 502 s
+            fail output_setup/func/SS: -0.010191 ns (at least 0), u_slice0/scan_out[1] to scan_out[1]; 1 of 128 endpoints miss, by 0.01019 ns in all
+    OPEN  routing      5 of 7 items passed, 724 s

@@ -1,13 +1,15 @@
 # Wire edits for the detailed router's last markers
 
+# ROUTE_EDIT_STEM names the routed database and its router report
 set ::clock_tree_built 1
-set input 5_2_route.odb
+set stem [expr {[info exists ::env(ROUTE_EDIT_STEM)] ? $::env(ROUTE_EDIT_STEM) : "5_2_route"}]
+set input $stem.odb
 source flow/common/open.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # Read the markers the detailed route left
-set report_file $reports/5_2_route_drc.rpt
+set report_file $reports/${stem}_drc.rpt
 if {![file readable $report_file]} {
     error "route_edit: cannot read $report_file"
 }
@@ -112,7 +114,7 @@ dict for {name paths} $route_edits {
 set index 0
 foreach box $boxes {
     lassign $box name x1 y1 x2 y2
-    set check_file $reports/5_2_route_edit_[incr index].rpt
+    set check_file $reports/${stem}_edit_[incr index].rpt
     drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $check_file
     if {![file readable $check_file]} {
         error "route_edit: the rule check around $name wrote no report"
@@ -126,4 +128,4 @@ foreach box $boxes {
     }
 }
 
-write_db $results/5_2_route_edit.odb
+write_db $results/${stem}_edit.odb

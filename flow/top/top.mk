@@ -174,10 +174,10 @@ $(top_results)/5_1_grt.odb: $(top_results)/4_cts.odb $(call content,flow/common/
 $(top_results)/5_2_route.odb: $(top_results)/5_1_grt.odb $(call content,flow/common/route.tcl)
 	$(call top_stage,flow/common/route.tcl)
 
-$(top_results)/6_final.gds: $(top_results)/5_3_timing.odb $(top_results)/5_4_swaps.tcl \
+$(top_results)/6_final.gds: $(top_results)/5_3_timing_edit.odb $(top_results)/5_4_swaps.tcl \
 		$(call content,flow/common/finish.tcl flow/top/finish.tcl flow/top/names.tcl)
 	$(call top_stage,flow/common/finish.tcl) FINISH_ECO=$(abspath flow/top/finish.tcl) \
-		FINISH_INPUT=5_3_timing.odb
+		FINISH_INPUT=5_3_timing_edit.odb
 	$(top_gds) do-gds
 
 # Timing ECO on the routed database
@@ -190,6 +190,12 @@ $(top_results)/6_final.gds: $(top_results)/5_3_timing.odb $(top_results)/5_4_swa
 $(top_results)/5_3_timing.odb: $(top_results)/5_2_route.odb $(call content,flow/common/eco_timing.tcl \
 		flow/common/blocks_as_core.tcl)
 	$(call top_stage,flow/common/eco_timing.tcl)
+
+# Wire edits for the ECO route's last markers (flow/common/route_edit.tcl)
+$(top_results)/5_3_timing_edit.odb: $(top_results)/5_3_timing.odb $(call content,flow/common/route_edit.tcl \
+		flow/top/route_edits.tcl)
+	$(call top_stage,flow/common/route_edit.tcl) ROUTE_EDIT_STEM=5_3_timing \
+		ROUTE_EDITS=$(abspath flow/top/route_edits.tcl)
 
 # Flavor swaps for the last slew misses, applied by the finishing stage
 $(top_results)/5_4_swaps.tcl: $(top_results)/5_3_timing.odb $(call content,flow/common/eco_swap.tcl)

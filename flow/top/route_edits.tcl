@@ -1,0 +1,3 @@
+# Top wire edits
+
+set route_edits [dict create]

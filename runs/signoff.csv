@@ -8,13 +8,13 @@ flurries_rerank,core_area_um2,18015.3
 flurries_rerank,die_area_um2,18072.2
 flurries_rerank,excepted_endpoints,0
 flurries_rerank,exceptions,2
-flurries_rerank,hold_slack_ns,0.012301
+flurries_rerank,hold_slack_ns,0.012805
 flurries_rerank,period_ns,0.9375
-flurries_rerank,power_mw,40.8809
-flurries_rerank,setup_slack_ns,0.058327
+flurries_rerank,power_mw,40.8817
+flurries_rerank,setup_slack_ns,0.055436
 flurries_rerank,synth_cells,18783
 flurries_rerank,timed_endpoints,20709
-flurries_rerank,wire_length_um,158531
+flurries_rerank,wire_length_um,158515
 flurries_slice,bench_reload_cycles,1088
 flurries_slice,bench_rerank_cycles,32
 flurries_slice,bench_scan_candidates,32

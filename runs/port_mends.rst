@@ -295,3 +295,45 @@ signoff/flurries_top.toml -j 7``, from ``8af38ad``) read::
     FAIL  slack        71 of 72 items passed, 502 s
             fail output_setup/func/SS: -0.010191 ns (at least 0), u_slice0/scan_out[1] to scan_out[1]; 1 of 128 endpoints miss, by 0.01019 ns in all
     OPEN  routing      5 of 7 items passed, 724 s
+
+Top T36
+-------
+
+T36 is T35's route with the ECO stage run again from T35's detailed route (``5_2_route.odb``, the
+stages before it unchanged) with two settings of ``11924e1``: the drivers of the four crossings
+that T35 left over the slew limit are widened by name (``ECO_BUDGET_WIDE``, the ECO stage's own
+repair buffers, whose names repeat on the same route), and setup is repaired 25 ps past zero
+(``ECO_SETUP_MARGIN``), since T35's slack fell by 31 ps from the repair's estimate to the routed
+extraction. The stage widened 29 nets (25 by the rule, 4 by name) and its setup repair added no
+cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T35
+     - T36
+   * - ECO route
+     - 15,326 ... 3 after 64 passes
+     - 15,155, 3,350, 2,777, 287, 73, 37, 33, 33, 6 ... 3 after 64 passes
+   * - ECO stage, after (slow setup / fast hold, ps)
+     - -26.2 / +13.5
+     - +40.7 / +12.3
+   * - slew misses after the ECO stage, after the swap stage
+     - 7, 4
+     - 3, 0
+   * - router markers
+     - 3, at the PLL ring
+     - 3, at the PLL ring (the same two nets)
+
+The three markers are again ``u_clocking.clk_ungated`` dipping into the ring on its way to
+``load_slew9272`` at the ring's north-east corner, and ``divider[0]``'s jog on M4. The corner is
+the densest place of the PLL region: the nets that come down from the band into the east channel
+stand on almost every M5 track from x = 255.0 to 257.5 um, and the M6 tracks under the band are
+taken as well. The route edit stage (``flow/top/route_edits.tcl``) draws both nets again. The
+divider net climbs its pin's M5 track straight out of the ring. The clock net leaves the mux on its
+M6 track as before, climbs to the free M6 track at y = 44.930 um, runs east over the corner, comes
+down on M7 at x = 255.184 um outside the ring to y = 42.562 um, and reaches the buffer's pin on the
+M5 track at x = 255.084 um. Six earlier candidates were refused by the stage's rule check (shorts
+with neighbours on M3 and M6, an M4 patch too small or too near the ring's blockage); they are not
+kept.

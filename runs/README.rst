@@ -648,6 +648,25 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 155 (router)
      -
      - ``port_mends.rst``
+   * - top, T35: PLL region 58.86 um (``915be35``), on slice R2c's abstract
+     - whole sign-off run (SIGNOFF FAIL, 25 passed: slack, electrical, levels, record; routing open)
+     - -10.2 (``scan_out[1]``)
+     - -10
+     - +13.5
+     - 5
+     - 3 (router, at the PLL ring)
+     - 4,808
+     - ``port_mends.rst``
+   * - top, T36: T35's route, ECO with named crossings widened and a 25 ps setup margin, two wire
+       edits (``a211fe2``)
+     - whole sign-off run (SIGNOFF PASS, 29 passed)
+     - +40.7
+     - 0
+     - +12.3
+     - 5
+     - 0 (router, after the wire edits), deck passes
+     - 4,808
+     - ``port_mends.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.
@@ -798,3 +817,12 @@ the two LEF files), so the top has to be built again on the abstract of the slic
 with. The routed slice R2c and re-rank R2 are drawn in ``pictures/slice_routed_r2c.png`` and
 ``pictures/rerank_routed_r2.png``, and T34's first detailed route (``5_2_route.odb``, before the ECO
 stage) in ``pictures/top_routed_t34.png`` (``make picture WIDTH=320``).
+
+Slice R2d is R2c's route with the wire edit of ``1640378``, finished and its views written from that
+commit; its whole sign-off run ran from ``49506bf`` (``--record``). The re-rank's whole sign-off run
+was repeated from ``ac4605e`` (``--record``) on R2's unchanged layout. The top T35 ran from a
+worktree of ``915be35`` (synthesis of ``979a1b4``, slice R2c's abstract, which is byte for byte
+R2d's), its sign-off from ``8af38ad``. T36 ran from a worktree of ``11924e1`` on a copy of T35's
+build folder from the ECO stage on, its wire edits and finishing from ``a211fe2``, and its whole
+sign-off run from the main checkout at ``1a1c6e3`` (``--record``); T35's databases were kept
+aside. T36 is drawn in ``pictures/top_routed_t36.png`` (``make picture``).

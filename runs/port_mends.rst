@@ -295,6 +295,21 @@ signoff/flurries_top.toml -j 7``, from ``8af38ad``) read::
     FAIL  slack        71 of 72 items passed, 502 s
             fail output_setup/func/SS: -0.010191 ns (at least 0), u_slice0/scan_out[1] to scan_out[1]; 1 of 128 endpoints miss, by 0.01019 ns in all
     OPEN  routing      5 of 7 items passed, 724 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail flurries_rerank: build/signoff/flurries_rerank/report.json says PASS, but changed since: rtl/slice/flurries_slice_query.sv
+    SIGNOFF FAIL flurries_top (not signed off): 25 passed; failed: slack, electrical, levels, record; open: routing; not applicable: frozen, antenna, rebuilt, faults
+
+LVS, the deck (53 minutes at 7 threads), IR (1.23% VDD, 1.32% VSS, 0.62% VDDA, 0.27% VSSA), clocks,
+crossings, equivalence, gate-level simulation and the mutants passed. ``levels`` failed because the
+re-rank's report predated the slice's RTL change of ``7e2d3e8``, which the top's bench reads; the
+re-rank's whole sign-off run was repeated on the current tree (``ac4605e``) and ended SIGNOFF PASS
+with the same figures. ``record`` compared T35's figures with T33's rows of ``signoff.csv``.
+
+Own scripts on T35: ``make check-flat`` (with the partitions' SRAM views derated by 10%) read setup
+-2.8 ps at ``scan_out[1]`` in func SS and the re-rank's ``bound_valid`` at 726.6 ps of its 400 ps
+budget; ``top-check`` failed on the two nets in the keep-out; ``check-insertion`` (533.4 ps),
+``check-vt`` (6.5%), ``check-scan`` and ``check-ir`` passed; ``check-density`` found 7 of 116 bins
+over 80% on the placement, which T36 keeps.
 
 Top T36
 -------
@@ -337,3 +352,37 @@ down on M7 at x = 255.184 um outside the ring to y = 42.562 um, and reaches the 
 M5 track at x = 255.084 um. Six earlier candidates were refused by the stage's rule check (shorts
 with neighbours on M3 and M6, an M4 patch too small or too near the ring's blockage); they are not
 kept.
+
+The edit stage, finishing and the GDS then ran again on T36's ECO database (``make top-layout``
+from ``a211fe2`` with the earlier databases held, 8 threads)::
+
+    route_edit: 3 markers in build/flow/top/orfs/reports/asap7/flurries_top/base/5_3_timing_drc.rpt
+    route_edit: 0 markers within 2 um of u_clocking.clk_ungated
+    route_edit: 0 markers within 2 um of net9237
+    finish: worst slack max 40.7, worst slack min 12.3
+
+T36's whole sign-off run (``signoff run signoff/flurries_top.toml -j 13 --record``, from
+``1a1c6e3``) ended::
+
+    PASS  electrical   19 of 19 items passed, 92 s
+    PASS  slack        72 of 72 items passed, 98 s
+    PASS  routing      6 of 6 items passed, 732 s
+    PASS  drc          3 of 3 items passed, 2032 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS flurries_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +40.7 ps and hold +12.3 ps in every mode and corner, slew and capacitance within their
+limits, static IR 1.22% on VDD, 1.32% on VSS, 0.62% on VDDA and 0.27% on VSSA (estimates, typical-only
+SRAM views), LVS, the deck on 286 of 1,426 windows, clocks, crossings, equivalence, gate-level
+simulation, mutants and coverage pass, and ``levels`` finds the slice R2d and re-rank R2 reports
+current. The run wrote the top's rows of ``signoff.csv``, which held T33's figures until then.
+
+Own scripts on T36: ``make top-check`` passes (no signal wire in the PLL keep-out, 295 VDDA and
+VSSA shapes, 547 north pins in their recorded order, utilization 51.9%), as do ``check-insertion``
+(minimum 195.7, mean 454.4, maximum 546.5 ps against 595 ps, estimates), ``check-vt`` (6.5%),
+``check-scan`` (12 chains, 27,571 scan flops) and ``check-ir``. ``check-flat`` meets setup and hold
+in every mode and corner, with the partitions' SRAM views derated by 10% (func SS setup +8.4 ps,
+func FF hold +7.9 ps, estimates), and fails on one port budget: the re-rank's ``bound_valid`` uses
+729.1 ps of its 400 ps at SS (539.8 at TT, 425.5 at FF). ``check-density`` finds 7 of 116 bins over
+80% (worst 86.2%) on the placement, all in the top block beside the crossing SRAMs. Both misses are
+in ``signoff/pending``. T36 is drawn in ``pictures/top_routed_t36.png``.

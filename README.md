@@ -8,26 +8,28 @@ read manager, and returns the 16 nearest codes of each query on an AXI4-Stream o
 holds four hardened scan slices, one hardened re-rank partition, the clock-domain crossings to the
 fabric clock and a black-box PLL.
 
-![Top level after routing (T33), with the partitions as abstracts](runs/pictures/top_routed.png)
+![Top level after routing (T36), with the partitions as abstracts](runs/pictures/top_routed_t36.png)
 
-The design is **not signed off**. The RTL now carries the mends of five faults at the ports, each
-with a bench test that fails without it (`runs/port_mends.rst`), and every level was built again on
-it from an empty build folder. On this RTL the re-rank signs off (R2: SIGNOFF PASS, 27 checks, setup
-+55.4 / hold +12.8 ps). The slice R2c passes every check but one (25 passed, setup +8.4 / hold +13.4
-ps, slew, IR 0.45%, LVS, the deck and the mutants), and ends SIGNOFF FAIL on 2 router markers at one
-pin of its factor SRAM. The top's rebuild T34 did not finish: its ECO stage's detailed route stood
-at 155 router markers after 16 passes, most of them shorts at the PLL's divider pins and on the
-re-rank's M6 obstruction between the PLL and the re-rank, and was stopped, so the top has no final
-database of the mended RTL and no sign-off run. T34 was also built on the first slice layout's
-abstract, whose pins the later slice layouts moved. So no level above the re-rank signs off on the
-mended RTL yet, and the top's `levels` check cannot pass until the slice does.
+The RTL carries the mends of five faults at the ports, each with a bench test that fails without
+it (`runs/port_mends.rst`), and every level was built again on it from an empty build folder. On
+this RTL the slice signs off (R2d: SIGNOFF PASS, 27 checks, setup +8.4 / hold +13.4 ps) and so does
+the re-rank (R2: SIGNOFF PASS, 27 checks, setup +55.4 / hold +12.8 ps). The top T36 signs off as
+well (SIGNOFF PASS, 29 checks, setup +40.7 / hold +12.3 ps in every mode and corner), on the
+partition layouts above, so every level of the mended RTL is signed off. The top was built again from synthesis with a taller PLL region (58.86 um), because
+the nets that turn over the PLL ring overflowed the former band, and its ECO stage widens four
+crossings by name. Two wires at the PLL ring and one in the slice are drawn by a wire edit stage
+after the router (`flow/common/route_edit.tcl`). Two of the project's own checks still miss:
+flat timing finds the re-rank's `bound_valid` over its port budget, and 7 placement bins of the
+top block are over 80% (see Open).
 
-The layout of record before the mends, T33 (T19's detailed route with the ECO stage of `ad4ce2b`,
-`flow/top/t19_eco.mk`, and the swap stage of `a01a97d`), ended SIGNOFF PASS at the top with 29
-checks, on the RTL before the mends and on slice and re-rank layouts of that RTL. Its figures stay
-in `runs/` as its record, but they are not figures of the current RTL. The named cells and swaps of
-`flow/top/t19_eco.mk` belong to T19's route; the file is outside the build and CI and runs at
-commit `a01a97d`.
+The layout of record before the mends, T33, rested on T19's detailed route and the named cells of
+`flow/top/t19_eco.mk`, which belong to that route; the file is outside the build and CI and runs at
+commit `a01a97d`. T36 comes from the committed flow's stages from synthesis on (`make top-layout`),
+with its ECO settings (`ECO_BUDGET_WIDE`, `ECO_SETUP_MARGIN`) and its two wire edits
+(`flow/top/route_edits.tcl`) committed beside it, but its stages ran in two worktrees and a copied
+build folder (`runs/README.rst`), and no clean rebuild of all three levels from an empty folder has
+been run since. Those names and paths belong to T36's route, so a change upstream of the ECO stage
+stops the ECO or the edit stage with an error rather than passing silently.
 
 **RTL freeze** is declared at commit `0a57210`. Changes made after it:
 
@@ -42,11 +44,10 @@ commit `a01a97d`.
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`). Routed figures of the mended RTL
-come from slice R2c, re-rank R2 and top T34 (`runs/port_mends.rst`). Rows marked T33 come from the
-layout of record before the mends (RTL of `6f88add`, records in `runs/top_routing.rst`) and are
-not yet measured on the mended RTL. The commits behind earlier figures are listed at the end of
-`runs/README.rst`. Figures that rest on the kit's typical-only SRAM views are estimates.
+Figures come from the runs named beside them (records in `runs/`, mainly `runs/port_mends.rst`).
+Routed figures come from slice R2d, re-rank R2 and top T36, all on the mended RTL. The commits
+behind earlier figures are listed at the end of `runs/README.rst`. Figures that rest on the kit's
+typical-only SRAM views are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,53 +57,39 @@ not yet measured on the mended RTL. The commits behind earlier figures are liste
 | total logic cells | about 116,000 | 143,913 at 1 lane before the pair banks, which took 1,199 cells out of the top |  `runs/cell_counts.rst`, `doc/spec.rst` Levels |
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
-| top setup slack, placed, SS | WNS >= -47 ps | +37.2 ps (T18, same placement flow as T19, estimate) | `runs/top_routing.rst` |
-| top setup / hold slack, routed | >= 0 | T34 (mended RTL) not routed; its first detailed route, extracted, read -64.4 ps setup (3 endpoints) and +11.1 ps hold; before the mends T33 +15.7 / +13.7 ps in every mode and corner (sign-off, estimate) | `runs/port_mends.rst`, `runs/top_routing.rst` |
-| slice setup / hold slack, routed | >= 0 | +8.4 / +13.4 ps (R2c) (R2b +1.4 / +10.9 ps; estimates) | sign-off runs of the slice, `runs/port_mends.rst` |
-| re-rank setup / hold slack, routed | >= 0 | +55.4 / +12.8 ps (R2, estimate) | sign-off run of the re-rank (SIGNOFF PASS), `runs/port_mends.rst` |
+| top setup / hold slack, routed | >= 0 | +40.7 / +12.3 ps in every mode and corner (T36, estimate) | sign-off run of the top, `runs/port_mends.rst` |
+| slice setup / hold slack, routed | >= 0 | +8.4 / +13.4 ps (R2d, estimate) | sign-off run of the slice (SIGNOFF PASS) |
+| re-rank setup / hold slack, routed | >= 0 | +55.4 / +12.8 ps (R2, estimate) | sign-off run of the re-rank (SIGNOFF PASS) |
+| flat setup / hold over both levels | >= 0, port budgets met | T36: setup +8.4 ps (func SS), hold +7.9 ps (func FF), met in every mode and corner; the re-rank's `bound_valid` uses 729.1 ps of its 400 ps budget at SS (estimates) | `make check-flat` |
 | die area | at most 140,000 um2 | 139,834 um2 | `doc/spec.rst`, Floorplan |
 | die aspect, long edge north | 1.5:1 | 457.92 x 305.37 um (1.4996:1) | `doc/spec.rst`, Floorplan |
-| utilization | 52% partitions, 54% top | slice 53.6% (R2c), re-rank 53.2% (R2, routed); top T33 52.1% (within 3 points) | `doc/spec.rst`, sign-off placement check, `make top-check` |
-| placed density | no 10 um bin over 80% | T34: 2 bins of 120 over 80%, the worst 83.7% (x 180 to 190, y 220 to 230 um) and 80.5%, beside the crossing SRAMs; T19 (before the mends) one bin at 83.4% | `make check-density` |
-| SLVT share | at most 32% | slice 4.2% (R2c), re-rank 4.7% (R2); top 7.0% (T33, before the mends) | `make check-vt` |
+| utilization | 52% partitions, 54% top | slice 53.6% (R2d), re-rank 53.2% (R2); top 51.9% (T36) | sign-off placement check, `make top-check` |
+| placed density | no 10 um bin over 80% | T36: 7 of 116 bins over 80%, the worst 86.2%, in the top block beside the crossing SRAMs | `make check-density` |
+| SLVT share | at most 32% | slice 4.2% (R2d), re-rank 4.7% (R2), top 6.5% (T36) | `make check-vt` |
 | channels | at most 12 um | 2.592 um between the re-rank and each slice | `doc/spec.rst`, `make top-check` |
-| static IR drop | 0.6% partition, 1.4% top | slice 0.45% (R2c), re-rank 0.32% (R2); top VDD 1.26%, VSS 1.19%, VDDA 0.62%, VSSA 0.27% (T33, before the mends); all estimates | sign-off runs, `make check-ir` |
-| insertion delay from the PLL | at most 595 ps | top T33 mean 469.4 ps, max 565.8 ps in slice 0 (before the mends; T21b 601.7 ps when the clock root's cells stood 47 um apart, `runs/top_insertion.rst`; estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
-| mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 18, re-rank 26 / 17, top 29 / 17 (CI on `1ac3cec`; slice R2c's whole run the same) | signoff mutants check |
+| static IR drop | 0.6% partition, 1.4% top | slice 0.45% (R2d), re-rank 0.32% (R2); top VDD 1.22%, VSS 1.32%, VDDA 0.62%, VSSA 0.27% (T36); all estimates | sign-off runs, `make check-ir` |
+| insertion delay from the PLL | at most 595 ps | top T36 mean 454.4 ps, max 546.5 ps in slice 2 (estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 18, re-rank 26 / 17, top 29 / 17 (CI on `1ac3cec`; slice R2d's whole run the same) | signoff mutants check |
 | code coverage of the bench | 90% lines and branches | top 98.5 / 97.3% (CI on `1ac3cec`) | signoff coverage check |
-| DRC, LVS, routing | no error | re-rank R2 passes; slice R2c passes LVS and the deck and has 2 router markers (`Lef58EolKeepOut`, M4); top T34 155 router markers after 16 passes of its ECO route, stopped (T33, before the mends, passed routing, LVS and the deck on the 286 of 1,426 windows it ran) | sign-off runs, `runs/port_mends.rst` |
+| DRC, LVS, routing | no error | slice R2d and re-rank R2 pass; top T36 passes routing, LVS and the deck on the 286 of 1,426 windows it ran | sign-off runs, `runs/port_mends.rst` |
 
 ## Open
 
-* The slice on the mended RTL: R2c fails sign-off on routing alone, with 2 `Lef58EolKeepOut` markers
-  on M4 where the wire from `rdata_out[47]` of the factor SRAM passes the unconnected pins
-  `rdata_out[48]` and `[49]`. The net's only load stands west of the SRAM, whose pins face east. R2b
-  had the same 2 markers after 64 passes. Listed in `signoff/pending`.
-* The top's rebuild T34 on the mended RTL: the flow's first run from synthesis since the release
-  stopped twice and was mended twice (a north port boxed in by a strap pair, `2b2acfb`; the ECO
-  repair's incremental global routes stopping on congestion, `21118df`), and its ECO route then
-  stopped at 155 markers (`runs/port_mends.rst`). The PLL's divider pins, reached by BUFx16f wire
-  buffers 12 to 20 um away, and nets between the PLL and the re-rank on the re-rank's M6 obstruction
-  need a floorplan or routing fix before the top can sign off. The clean rebuild of release 1.0
-  (`doc/release.rst`) ended SIGNOFF FAIL at the top in the same way (17 routing markers), and the
-  layout of record before the mends, T33, rested on T19's detailed route, which the flow does not
-  rebuild.
-* Own scripts on the partitions of the mended RTL: `make check-vt`, `check-ir` and `check-scan` pass
-  on slice R2c (SLVT 4.2%, 2 chains with all 4,711 scan flops) and re-rank R2 (SLVT 4.7%, 2 chains
-  with all 3,088).
-* Own scripts on T34: `make check-density` finds 2 bins of 120 over 80% on its placement (83.7% and
-  80.5%). `check-flat`, `check-insertion`, `top-check`, `check-vt`, `check-scan` and `check-ir` have
-  not run on the top of the mended RTL, because T34 has no final database (listed in
-  `signoff/pending`). On T33, before the mends, `check-flat` (at the partitions' SRAM derate of 5%,
-  see below), `check-insertion`, `top-check`, `check-vt`, `check-scan` and `check-ir` passed.
-* Flat timing now derates the partitions' SRAM views by 10%, as their own constraints do
-  (`scripts/flat_timing.tcl`); it has not run on a layout of the mended RTL.
+* Flat timing on T36 (`make check-flat`) meets setup and hold in every mode and corner, with the
+  partitions' SRAM views derated by 10% as their own constraints do, but the re-rank's output
+  `bound_valid` uses 729.1 ps of its 400 ps port budget at SS (539.8 at TT, 425.5 at FF). The path
+  was not traced on T36. Listed in `signoff/pending`.
+* Placed density: 7 of 116 bins of T36's placement are over 80% (worst 86.2%), all in the top block,
+  which the taller PLL region shortened by 6.48 um. Listed in `signoff/pending`.
+* The ECO settings and the wire edits of T36 name cells and coordinates of its route. A new route
+  needs new ones: the stages stop on a name or marker they do not find.
 * The partitions' timing views give setup at a 200 ps input slew and carry that limit
   (`runs/view_budget.rst`); the partitions' own sign-off still times their inputs from a BUFx4 edge,
   and the top's hand-off model is still written at an ideal input edge.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
-  and `make top-check`. `make handoff` has not run on the mended RTL.
+  and `make top-check`. On T36, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
+  flops), `check-ir` and `top-check` pass. `make handoff` has not run on the mended RTL.
 * Release 1.0 (`doc/release.rst`, tag `v1.0`) holds the RTL before the mends.
 
 ## Choices made from the first results
@@ -155,7 +142,7 @@ Other targets:
 | `make place-slice`, `make place-rerank` | a partition through global placement under `build/flow` |
 | `make layout-slice`, `make layout-rerank` | a partition through routing, GDS and its timing views |
 | `make top-place`, `make top-route` | the top through global placement and the trial global route (`flow/top/top.mk`) |
-| `make top-cts`, `make top-grt`, `make top-detail`, `make top-layout` | the top through its clock tree and scan chains, global route, detailed route, and fill with the GDS |
+| `make top-cts`, `make top-grt`, `make top-detail`, `make top-layout` | the top through its clock tree and scan chains, global route, detailed route, and the ECO stage, wire edits and fill with the GDS |
 | `make top-eco` | the timing ECO stage on the top's detailed route (`5_3_timing.odb`), which finishing reads |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of every level under `build/handoff/LEVEL/` with a manifest, each read back by another tool |
 | `make signoff` | every level from synthesis to GDS, `signoff run` at every level, then the own scripts |

@@ -15,9 +15,9 @@ it (`runs/port_mends.rst`), and every level was built again on it from an empty 
 this RTL the slice signs off (R2d: SIGNOFF PASS, 27 checks, setup +8.4 / hold +13.4 ps) and so does
 the re-rank (R2: SIGNOFF PASS, 27 checks, setup +55.4 / hold +12.8 ps). The top T36 signs off as
 well (SIGNOFF PASS, 29 checks, setup +40.7 / hold +12.3 ps in every mode and corner), on the
-partition layouts above, so every level of the mended RTL is signed off. The top was built again from synthesis with a taller PLL region (58.86 um), because
-the nets that turn over the PLL ring overflowed the former band, and its ECO stage widens four
-crossings by name. Two wires at the PLL ring and one in the slice are drawn by a wire edit stage
+partition layouts above, so every level of the mended RTL is signed off. The top was built again
+from synthesis with a taller PLL region (58.86 um), because the nets that turn over the PLL ring
+overflowed the former band, and its ECO stage widens four crossings by name. Two wires at the PLL ring and one in the slice are drawn by a wire edit stage
 after the router (`flow/common/route_edit.tcl`). Two of the project's own checks still miss:
 flat timing finds the re-rank's `bound_valid` over its port budget, and 7 placement bins of the
 top block are over 80% (see Open).

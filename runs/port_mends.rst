@@ -189,10 +189,10 @@ ended::
     PASS  routing      5 of 5 items passed, 669 s
     SIGNOFF PASS flurries_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Setup +8.4 ps, hold +13.4 ps, cell area 4,639 um2 and the mutant score (27 of 30, 18 of 20) are
-R2c's. On R2d, ``make check-vt`` (4.2%), ``check-ir`` (0.45% VDD, 0.38% VSS) and ``check-scan``
-(2 chains, 4,711 flops) pass. No new picture was drawn, because R2d differs from R2c only in this
-one wire.
+Setup +8.4 ps, hold +13.4 ps and cell area 4,639 um2 equal R2c's, and the run's mutants score 27
+of 30 and 18 of 20 (survivors 10, 15, 28, 94 and 110, as on R2c). On R2d, ``make check-vt`` (4.2%), ``check-ir`` (0.45% VDD, 0.38% VSS) and ``check-scan``
+(2 chains, 4,711 flops) pass. R2d differs from R2c only in this one wire. It is drawn in
+``pictures/slice_routed_r2d.png`` (320 pixels wide).
 
 Top T34
 -------
@@ -385,4 +385,8 @@ in every mode and corner, with the partitions' SRAM views derated by 10% (func S
 func FF hold +7.9 ps, estimates), and fails on one port budget: the re-rank's ``bound_valid`` uses
 729.1 ps of its 400 ps at SS (539.8 at TT, 425.5 at FF). ``check-density`` finds 7 of 116 bins over
 80% (worst 86.2%) on the placement, all in the top block beside the crossing SRAMs. Both misses are
-in ``signoff/pending``. T36 is drawn in ``pictures/top_routed_t36.png``.
+in ``signoff/pending``. T36 is drawn in ``pictures/top_routed_t36.png`` and T35 in
+``pictures/top_routed_t35.png``. The placement that both keep read setup +73.4 ps in the placement
+stage's report (ideal clocks). Before the edits for T36 were chosen, the stage was tried on T35's
+ECO database with the clock net on the M6 tracks at y = 45.442 (a short with ``net7016``), 45.378
+and 45.570 um (both clean); those edits were not used, because T35 was not signed off.

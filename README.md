@@ -17,8 +17,9 @@ the re-rank (R2: SIGNOFF PASS, 27 checks, setup +55.4 / hold +12.8 ps). The top 
 well (SIGNOFF PASS, 29 checks, setup +40.7 / hold +12.3 ps in every mode and corner), on the
 partition layouts above, so every level of the mended RTL is signed off. The top was built again
 from synthesis with a taller PLL region (58.86 um), because the nets that turn over the PLL ring
-overflowed the former band, and its ECO stage widens four crossings by name. Two wires at the PLL ring and one in the slice are drawn by a wire edit stage
-after the router (`flow/common/route_edit.tcl`). Two of the project's own checks still miss:
+overflowed the former band, and its ECO stage widens four crossings by name. Two wires at the PLL
+ring and one in the slice are drawn by a wire edit stage after the router
+(`flow/common/route_edit.tcl`). Two of the project's own checks still miss:
 flat timing finds the re-rank's `bound_valid` over its port budget, and 7 placement bins of the
 top block are over 80% (see Open).
 
@@ -57,6 +58,7 @@ typical-only SRAM views are estimates.
 | total logic cells | about 116,000 | 143,913 at 1 lane before the pair banks, which took 1,199 cells out of the top |  `runs/cell_counts.rst`, `doc/spec.rst` Levels |
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
+| top setup slack, placed, SS | WNS >= -47 ps | +73.4 ps (T35's placement, which T36 keeps; the placement stage's report, ideal clocks, estimate) | `runs/port_mends.rst` |
 | top setup / hold slack, routed | >= 0 | +40.7 / +12.3 ps in every mode and corner (T36, estimate) | sign-off run of the top, `runs/port_mends.rst` |
 | slice setup / hold slack, routed | >= 0 | +8.4 / +13.4 ps (R2d, estimate) | sign-off run of the slice (SIGNOFF PASS) |
 | re-rank setup / hold slack, routed | >= 0 | +55.4 / +12.8 ps (R2, estimate) | sign-off run of the re-rank (SIGNOFF PASS) |
@@ -68,7 +70,7 @@ typical-only SRAM views are estimates.
 | SLVT share | at most 32% | slice 4.2% (R2d), re-rank 4.7% (R2), top 6.5% (T36) | `make check-vt` |
 | channels | at most 12 um | 2.592 um between the re-rank and each slice | `doc/spec.rst`, `make top-check` |
 | static IR drop | 0.6% partition, 1.4% top | slice 0.45% (R2d), re-rank 0.32% (R2); top VDD 1.22%, VSS 1.32%, VDDA 0.62%, VSSA 0.27% (T36); all estimates | sign-off runs, `make check-ir` |
-| insertion delay from the PLL | at most 595 ps | top T36 mean 454.4 ps, max 546.5 ps in slice 2 (estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share | `make check-insertion` |
+| insertion delay from the PLL | at most 595 ps | top T36 mean 454.4 ps, max 546.5 ps in slice 2 (estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share (partition layouts before the mends, `runs/partition_routing.rst`; not measured on R2d or R2) | `make check-insertion` |
 | mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 18, re-rank 26 / 17, top 29 / 17 (CI on `1ac3cec`; slice R2d's whole run the same) | signoff mutants check |
 | code coverage of the bench | 90% lines and branches | top 98.5 / 97.3% (CI on `1ac3cec`) | signoff coverage check |
 | DRC, LVS, routing | no error | slice R2d and re-rank R2 pass; top T36 passes routing, LVS and the deck on the 286 of 1,426 windows it ran | sign-off runs, `runs/port_mends.rst` |

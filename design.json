@@ -101,7 +101,8 @@
       "+test=reconfig",
       "+test=powerup",
       "+test=config_lock",
-      "+test=cut_query"
+      "+test=cut_query",
+      "+test=core_pulse"
     ]
   },
   "spec": "doc/spec.rst",

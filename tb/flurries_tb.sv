@@ -1221,6 +1221,27 @@ module flurries_tb;
              ingress_check.ready_changes);
   endtask
 
+  // A core_rst_n pulse that lies wholly between two clk_fabric edges, so no edge samples the pin
+  // low, with the cluster idle after a batch and core_ready high. The SRAMs hold the rotated
+  // queries, and the 16 QUERY packets offered from the cycle after the next edge carry the
+  // right ones. Each must wait until the cluster is ready and be loaded, so the lists are exact.
+  task automatic test_core_pulse();
+    power_up();
+    send_config();
+    send_rotated_queries();
+    send_batch("short");
+    wait_packets(packets_expected, 40000.0);
+    fabric_cycles(100);
+    @(posedge clk_fabric);
+    #(0.231 * fabric_period);
+    core_rst_n = 1'b0;
+    $display("%0t core_rst_n asserted for %0t, between two clk_fabric edges", $realtime, 0.575 * fabric_period);
+    #(0.575 * fabric_period);
+    core_rst_n = 1'b1;
+    resend_short(0);
+    expect_short_result(40000.0);
+  endtask
+
   // PLL reconfiguration with the same divider in the middle of a scan
   task automatic test_reconfig();
     power_up();
@@ -1399,7 +1420,7 @@ module flurries_tb;
              ref_phase);
 
     if (!(test_name inside {"workload", "ties", "flood", "stalls", "errors", "core_reset", "fabric_reset",
-                            "reset_phases", "reconfig", "powerup", "config_lock", "cut_query"})) begin
+                            "reset_phases", "reconfig", "powerup", "config_lock", "cut_query", "core_pulse"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
@@ -1503,6 +1524,14 @@ module flurries_tb;
     wait (bench_ready);
     if (test_name == "cut_query") begin
       test_cut_query();
+      finish_run();
+    end
+  end
+
+  initial begin : run_core_pulse
+    wait (bench_ready);
+    if (test_name == "core_pulse") begin
+      test_core_pulse();
       finish_run();
     end
   end

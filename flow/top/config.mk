@@ -126,17 +126,6 @@ export PORT_STRAP_END_REACH = 1.0
 export ECO_PARTITION_CELLS = flurries_slice flurries_rerank
 export ECO_PARTITION_SLEW_TARGET = 175
 
-# Crossings widened by name
-#
-# On T35 the ECO stage's route left four nets that cross the re-rank north to
-# south over the 320 ps slew limit at their far end (output9787/A 370.0 ps,
-# output9790/A, wire8776/A, wire8858/A), two of them the scan_out[1] and
-# scan_out[0] paths to the south edge, scan_out[1] 26.2 ps short of setup.
-# Their estimates had passed under the widening target. The drivers are the
-# ECO stage's own repair buffers on the detailed route of the flow, so the
-# names hold while that route does, and a name not found stops the stage.
-export ECO_BUDGET_WIDE = wire11430 wire11216 wire11557 place7156
-
 # Setup is repaired 25 ps past zero, because T35's slack fell by 31 ps from
 # the repair's estimate to the routed extraction.
 export ECO_SETUP_MARGIN = 25

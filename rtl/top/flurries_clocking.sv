@@ -27,6 +27,7 @@ module flurries_clocking (
 );
 
   logic clk_ungated;
+  logic core_pin_captured_n;
   logic gate_clear;
   logic gate_open;
   logic release_clear;
@@ -51,12 +52,20 @@ module flurries_clocking (
     fabric_reset_n <= fabric_rst_async_n;
   end
 
-  // Follow core_rst_n on the fabric clock through two flops, so the stream
-  // input closes to core beats only at a clk_fabric edge
+  // Capture core_rst_n in a reset synchronizer, so a pulse shorter than a
+  // clk_fabric period is held until the next edge, then follow the capture
+  // through two flops, so the stream input closes to core beats only at a
+  // clk_fabric edge, the second after core_rst_n falls
+  flurries_reset_sync u_core_pin_capture (
+    .clk         (clk_fabric),
+    .async_rst_n (core_rst_n & fabric_rst_n),
+    .rst_n       (core_pin_captured_n)
+  );
+
   flurries_sync u_core_pin_sync (
     .clk   (clk_fabric),
     .rst_n (fabric_reset_n),
-    .d     (core_rst_n),
+    .d     (core_pin_captured_n),
     .q     (core_open)
   );
 

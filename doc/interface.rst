@@ -114,9 +114,10 @@ Port timing
 Every north-edge signal is sampled and driven on the rising edge of ``clk_fabric``. The outputs
 come from registers. ``s_axis_tready``, ``m_axis_tvalid``, ``m_axi_arvalid`` and ``m_axi_rready``
 are also forced low by the reset synchronizers as soon as ``fabric_rst_n`` falls. ``core_rst_n``
-passes a two-flop synchronizer on ``clk_fabric``, so ``s_axis_tready`` closes to beats bound for
-the core at the second rising edge after ``core_rst_n`` falls and never between edges. A beat taken
-at or before that edge is dropped with the packet that the reset cuts.
+is captured by a reset synchronizer on ``clk_fabric`` and then passes a two-flop synchronizer, so
+``s_axis_tready`` closes to beats bound for the core at the second rising edge after ``core_rst_n``
+falls, for a pulse of any width, and never between edges. A beat taken at or before that edge is
+dropped with the packet that the reset cuts.
 
 .. list-table::
    :header-rows: 1

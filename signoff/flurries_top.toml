@@ -119,24 +119,18 @@ reason = "the read manager counts the beats of each burst from arlen, so the end
 
 # Reset pins
 [[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-to = ["u_clocking.u_core_pin_sync.first_stage"]
-reason = "core_rst_n reaches the stream input and the start sequence on clk_fabric as data, through the two-flop u_core_pin_sync, which the retimed fabric reset clears, so s_axis_tready closes to core beats only at a clk_fabric edge"
-
-[[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n", "core_rst_n"]
-to = ["u_clocking.u_fabric_reset_sync.first_stage", "u_clocking.u_fabric_reset_sync.rst_n", "u_clocking.u_core_reset_sync.first_stage", "u_clocking.u_core_reset_sync.rst_n", "u_clocking.u_running_report.u_first_stage", "u_clocking.u_running_report.u_second_stage"]
+to = ["u_clocking.u_fabric_reset_sync.first_stage", "u_clocking.u_fabric_reset_sync.rst_n", "u_clocking.u_core_pin_capture.first_stage", "u_clocking.u_core_pin_capture.rst_n", "u_clocking.u_core_reset_sync.first_stage", "u_clocking.u_core_reset_sync.rst_n", "u_clocking.u_running_report.u_first_stage", "u_clocking.u_running_report.u_second_stage"]
 modes = ["func"]
-reason = "both pins are asynchronous resets. fabric_rst_n clears u_fabric_reset_sync on clk_fabric, and together with core_rst_n it clears u_core_reset_sync on the core clock and the running report synchronizer u_running_report. Each is a two-flop chain that asserts at once and releases after two edges of its own clock"
+reason = "both pins are asynchronous resets. fabric_rst_n clears u_fabric_reset_sync on clk_fabric, and together with core_rst_n it clears u_core_pin_capture on clk_fabric, u_core_reset_sync on the core clock and the running report synchronizer u_running_report. Each is a two-flop chain that asserts at once and releases after two edges of its own clock. u_core_pin_capture holds a core_rst_n pulse of any width until a clk_fabric edge, and its output reaches the stream input and the start sequence through the two-flop u_core_pin_sync, which the retimed fabric reset clears, so s_axis_tready closes to core beats at the second clk_fabric edge after core_rst_n falls and never between edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n", "core_rst_n"]
-to = ["u_clocking.u_fabric_reset_sync.first_stage", "u_clocking.u_fabric_reset_sync.rst_n", "u_clocking.u_core_reset_sync.first_stage", "u_clocking.u_core_reset_sync.rst_n", "u_clocking.u_running_report.u_first_stage", "u_clocking.u_running_report.u_second_stage"]
+to = ["u_clocking.u_fabric_reset_sync.first_stage", "u_clocking.u_fabric_reset_sync.rst_n", "u_clocking.u_core_pin_capture.first_stage", "u_clocking.u_core_pin_capture.rst_n", "u_clocking.u_core_reset_sync.first_stage", "u_clocking.u_core_reset_sync.rst_n", "u_clocking.u_running_report.u_first_stage", "u_clocking.u_running_report.u_second_stage"]
 modes = ["capture", "shift"]
-reason = "in the test modes test_mode masks the release synchronizer term, so the two pins alone clear u_core_reset_sync, which clk_ref clocks through the test clock mux. The pins reach the same three reset synchronizers as in func, and no test-mode path bypasses them"
+reason = "in the test modes test_mode masks the release synchronizer term, so the two pins alone clear u_core_reset_sync, which clk_ref clocks through the test clock mux. The pins reach the same four reset synchronizers as in func, and no test-mode path bypasses them"
 
 # Start gate
 [[crossing]]

@@ -761,9 +761,10 @@ entry when the filter rejects the code. It stalls its reads only while the FIFO 
 to reserve. The top never writes codes, factors, planes or constants while a slice scans, and it
 writes no plane in the cycle after a target 6 write.
 
-The filter compares a code at the 11th edge after the one at which the code SRAM reads the code's
-last chunk. The compare uses every bound update sampled at the slice's port at least two edges
-before it.
+With no stall, the filter decides on the code of query q and slot s in lane l with every bound
+update that the slice's port samples up to the (4 x (64 q + s) + 15 + l)th edge after the edge that
+samples the start command, and with none sampled later. Every stalled cycle before the code is read
+delays this by one edge.
 
 Re-rank
 -------

@@ -101,8 +101,7 @@
       "+test=reconfig",
       "+test=powerup",
       "+test=config_lock",
-      "+test=cut_query",
-      "+test=core_pulse"
+      "+test=cut_query"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1217,6 +1217,7 @@ module flurries_tb;
       expect_short_result(40000.0);
     end
     for (int kind = 0; kind < 3; kind++) reset_at_offered_beat(kind);
+    core_reset_between_edges();
     $display("%0t %0d tready changes, all at rising edges or fabric resets unless reported", $realtime,
              ingress_check.ready_changes);
   endtask
@@ -1225,9 +1226,7 @@ module flurries_tb;
   // low, with the cluster idle after a batch and core_ready high. The SRAMs hold the rotated
   // queries, and the 16 QUERY packets offered from the cycle after the next edge carry the
   // right ones. Each must wait until the cluster is ready and be loaded, so the lists are exact.
-  task automatic test_core_pulse();
-    power_up();
-    send_config();
+  task automatic core_reset_between_edges();
     send_rotated_queries();
     send_batch("short");
     wait_packets(packets_expected, 40000.0);
@@ -1420,7 +1419,7 @@ module flurries_tb;
              ref_phase);
 
     if (!(test_name inside {"workload", "ties", "flood", "stalls", "errors", "core_reset", "fabric_reset",
-                            "reset_phases", "reconfig", "powerup", "config_lock", "cut_query", "core_pulse"})) begin
+                            "reset_phases", "reconfig", "powerup", "config_lock", "cut_query"})) begin
       fail($sformatf("no run named %s", test_name));
       finish_run();
     end
@@ -1524,14 +1523,6 @@ module flurries_tb;
     wait (bench_ready);
     if (test_name == "cut_query") begin
       test_cut_query();
-      finish_run();
-    end
-  end
-
-  initial begin : run_core_pulse
-    wait (bench_ready);
-    if (test_name == "core_pulse") begin
-      test_core_pulse();
       finish_run();
     end
   end

@@ -258,7 +258,22 @@ set count [llength [$block getInsts]]
 # freed for the whole repair, the test clock would reach every core register.
 set test_mode_value [sta::pin_case_logic_value [sta::get_port_pin [get_ports test_mode]]]
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin
+
+# A first round that cannot build a net's tree from the stored global routes
+# (RSZ-0074, on T37's route for net _19803_ at the repair's first step)
+# estimates the nets that it changes from their placement from then on, as a
+# later round does, and repairs again.
+if {[catch {repair_design -slew_margin $slew_margin} message]} {
+    if {$input ne "5_2_route.odb" || ![string match *RSZ-0074* $message]} {
+        error $message
+    }
+    puts "eco_timing: design repair stopped ($message), changed nets now estimated from their placement"
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $results/${stem}_in.spef
+    }
+    repair_design -slew_margin $slew_margin
+}
 if {$test_mode_value in {0 1}} {
     set_case_analysis $test_mode_value [get_ports test_mode]
 }

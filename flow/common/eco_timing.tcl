@@ -263,10 +263,12 @@ unset_case_analysis [get_ports test_mode]
 # (RSZ-0074, on T37's route for net _19803_ at the repair's first step)
 # estimates the nets that it changes from their placement from then on, as a
 # later round does, and repairs again.
+set placement_estimates [expr {$input ne "5_2_route.odb"}]
 if {[catch {repair_design -slew_margin $slew_margin} message]} {
-    if {$input ne "5_2_route.odb" || ![string match *RSZ-0074* $message]} {
+    if {$placement_estimates || ![string match *RSZ-0074* $message]} {
         error $message
     }
+    set placement_estimates 1
     puts "eco_timing: design repair stopped ($message), changed nets now estimated from their placement"
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
@@ -712,8 +714,10 @@ set displacement {}
 if {[info exists ::env(DETAIL_PLACE_MAX_DISPLACEMENT)]} {
     set displacement [list -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)]
 }
-if {$input ne "5_2_route.odb"} {
-    # A later round holds no global route yet: route every net first
+if {$placement_estimates} {
+    # A later round holds no global route yet, and the resizer did not route
+    # the nets it made on placement estimates: route every net first. T37's
+    # fallback round left 4 new nets without a route otherwise.
     with_blocks_as_core {global_route -congestion_iterations 10 {*}$congestion_args}
 }
 with_blocks_as_core {global_route -start_incremental}

@@ -91,7 +91,14 @@ if {[info exists ::env(GLOBAL_ROUTE_ALLOW_CONGESTION)] && $::env(GLOBAL_ROUTE_AL
 # with the stored guides, and the start gate's enable beside the PLL ring
 # after a fresh global route). A later round therefore estimates the nets it
 # changes from their placement; the first round uses the global routes.
+#
+# The first round routes every net globally again before it estimates, since
+# the stored global routes can be stale: on T37's route the resizer could not
+# build the tree of net _19803_ from them (RSZ-0074), and the fallback below,
+# on placement estimates, left 58 slew misses after routing.
 if {$input eq "5_2_route.odb"} {
+    with_blocks_as_core {global_route -congestion_iterations 10 {*}$congestion_args}
+    puts "eco_timing: every net routed globally again before the repair"
     with_blocks_as_core {estimate_parasitics -global_routing}
 } else {
     estimate_parasitics -placement

@@ -173,8 +173,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fabric
 set_false_path -hold -from [get_clocks clk_fabric] -to $asynchronous_pins
 
 # The reset ports are asserted asynchronously and released through their
-# synchronizers, and core_rst_n also enters clk_fabric through a two-flop
-# synchronizer, so they are bounded but carry no input delay.
+# reset synchronizers, which core_rst_n also clears on clk_fabric ahead of a
+# two-flop synchronizer, so they are bounded but carry no input delay.
 set_max_delay $crossing_bound -from [get_ports {fabric_rst_n core_rst_n}]
 
 # Reset release is retimed by the synchronizers, so the ports need no hold check.

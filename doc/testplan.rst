@@ -272,7 +272,10 @@ The runs are named by their ``+test`` plusarg, as in ``design.json``. Every run 
        edge. Then three core resets 0.2 to 0.8 ns after an edge at which a QUERY body beat, its
        tlast beat or a header is offered with ``tready`` high. ``tready`` must hold until the next
        edge, and the cut packet must be taken up to its ``tlast`` within 200 ns, a header taken at
-       that edge included.
+       that edge included. Last, a short batch on the rotated queries, then, with the cluster idle
+       and ``core_ready`` high, a ``core_rst_n`` pulse from 0.231 to 0.806 of a fabric period after
+       an edge, so that no edge samples the pin low. The 16 QUERY packets with the right vectors are
+       offered from the cycle after the next edge, then the short batch, whose lists must be exact.
      - L4
    * - reconfig
      - short
@@ -397,7 +400,7 @@ fails when its flood batch does not exercise it. The counts below come from
      - 0
      -
    * - reset_phases
-     - 304
+     - 352
      - 0
      -
    * - reconfig

@@ -667,6 +667,34 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 0 (router, after the wire edits), deck passes
      - 4,808
      - ``port_mends.rst``
+   * - top, T37: rebuild for the ``core_rst_n`` capture (``dbe5c92``), ECO stage with a fresh
+       global route (``cdedaae``)
+     - whole sign-off run, stopped after 14 checks (electrical and slack failed)
+     - -1.2 (``scan_out[4]``)
+     - -1
+     - +14.1
+     - 12
+     - 0 (router)
+     -
+     - ``port_mends.rst``
+   * - top, T37a: T37's route, ECO on placement estimates after RSZ-0074 (``ef30bef``)
+     - ECO stage's route and finishing
+     - +1.3
+     - 0
+     - +11.7
+     - 12
+     - 0 (router), 58 slew misses
+     -
+     - ``port_mends.rst``
+   * - top, T37b: T37's route, ECO with three crossings widened by name (``3f25fb4``)
+     - whole sign-off run (SIGNOFF FAIL, 28 passed: ir)
+     - +3.7
+     - 0
+     - +9.1
+     - 12
+     - 0 (router), deck passes
+     - 4,872
+     - ``port_mends.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.
@@ -826,3 +854,9 @@ R2d's), its sign-off from ``8af38ad``. T36 ran from a worktree of ``11924e1`` on
 build folder from the ECO stage on, its wire edits and finishing from ``a211fe2``, and its whole
 sign-off run from the main checkout at ``1a1c6e3`` (``--record``); T35's databases were kept
 aside. T36 is drawn in ``pictures/top_routed_t36.png`` (``make picture``).
+
+The top T37 ran from a worktree of ``dbe5c92`` at 8 threads through its detailed route, and its ECO
+stage and finishing from ``cdedaae`` at 14 threads (T37a's ECO stage from ``ef30bef`` at 8). T37b
+ran its ECO stage and finishing from a worktree of ``3f25fb4`` at 14 threads on a copy of T37's
+build folder, and its whole sign-off run from the main checkout at ``3f25fb4`` (``--record``).
+T36's databases were kept aside. T37b is drawn in ``pictures/top_routed_t37b.png``.

@@ -1,10 +1,11 @@
 Port faults and the rebuild on the mended RTL
 =============================================
 
-Five faults at the cluster's ports were mended in the RTL, each with a bench test that fails
-before the mend and passes after it, and every level was then built again from an empty build
-folder (slice R2a to R2d, re-rank R2, top T34 and T35). The flat timing check now derates the partitions' SRAM
-views by 10% as the partitions' own constraints do.
+Six faults at the cluster's ports were mended in the RTL, each with a bench test that fails
+before the mend and passes after it. After the first five, every level was built again from an
+empty build folder (slice R2a to R2d, re-rank R2, top T34 and T35). The sixth is mended in the top
+alone, and the top was built again from synthesis (T37) on the same partition layouts. The flat
+timing check derates the partitions' SRAM views by 10% as the partitions' own constraints do.
 
 Faults and mends
 ----------------
@@ -46,6 +47,19 @@ Faults and mends
      - the core's tag FIFO, which the reset empties, limited only its own bursts
      - ``1378b60``: new requests wait until every beat to be discarded has arrived
      - ``core_reset``, ``reconfig``: 9, then 16 bursts outstanding
+   * - a ``core_rst_n`` pulse that no ``clk_fabric`` edge sampled left ``s_axis_tready`` open to
+       core beats while the core was reset, so the QUERY offered after it was taken and dropped,
+       and its query kept the previous vector
+     - ``f27cf75`` sampled the level of ``core_rst_n`` in the two-flop ``u_core_pin_sync`` alone,
+       while the core side is reset asynchronously by a pulse of any width
+     - ``dbe5c92``: the reset synchronizer ``u_core_pin_capture``, cleared by ``core_rst_n`` and
+       ``fabric_rst_n``, captures the pin ahead of the two-flop synchronizer, so ``tready`` closes
+       at the second edge after the fall for a pulse of any width. No other asynchronous reset
+       reaches the fabric side as data: ``fabric_rst_n`` reaches it through
+       ``u_fabric_reset_sync``, and the core's resets through ``u_running_report``, both cleared
+       asynchronously
+     - ``reset_phases``, its last step (on ``ea53f8b``): ``packet type 2 taken while the core is
+       in reset``, 12 list entries of query 0 differ
 
 On the mended RTL all twelve runs pass (``signoff run signoff/flurries_top.toml --only bench``),
 and seeds 2 to 5 of the six changed runs pass as well. The bench cannot show the lost beat of the
@@ -390,3 +404,128 @@ in ``signoff/pending``. T36 is drawn in ``pictures/top_routed_t36.png`` and T35 
 stage's report (ideal clocks). Before the edits for T36 were chosen, the stage was tried on T35's
 ECO database with the clock net on the M6 tracks at y = 45.442 (a short with ``net7016``), 45.378
 and 45.570 um (both clean); those edits were not used, because T35 was not signed off.
+
+Top T37
+-------
+
+``dbe5c92`` captures ``core_rst_n`` in a reset synchronizer ahead of the two-flop synchronizer
+(sixth row of the table above). The mend is in the top alone, so the top was built again from
+synthesis in a worktree of that commit at 8 threads, on slice R2d's and re-rank R2's layouts, with
+the flow of T35 and T36 but without T36's named crossings and wire edits, which name cells and
+coordinates of T35's route (``flow/top/t36_eco.mk`` and ``flow/top/t36_route_edits.tcl`` hold
+them, outside the flow chain, and run at ``1a1c6e3``). The slice's and re-rank's whole sign-off
+runs were repeated on ``dbe5c92``, since the top's bench reads the changed file, and ended SIGNOFF
+PASS with the same figures (27 passed each; slice +8.4 / +13.4 ps, re-rank +55.4 / +12.8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T35
+     - T37
+   * - placement stage's worst setup (ideal clocks, ps)
+     - +73.4
+     - +17.2
+   * - global route overflow, after repair
+     - 5
+     - 12, in three gcells: one in the PLL region, one beside each of the hubs of slices 0 and 2
+   * - setup / hold at global route (ps)
+     - +1.1 / +14.8
+     - -8.2 / +15.0
+   * - detailed route, passes 0 to 6
+     - 13,941, 2,900, 2,363, 206, 40, 11, 11
+     - 14,806, 3,209, 2,689, 257, 45, 10, 10 (24 minutes)
+   * - ECO stage, before (slow setup / fast hold, ps)
+     - +12.1 / +9.2, 46 slew misses
+     - -37.6 / +11.7, 156 slew misses
+
+The clock tree stage read 405.3 ps of network latency to slice 2's clock pin against T35's
+346.3 ps. The placer left the test clock mux and the start gate 28 and 8 um west of the PLL's
+output (T35: 21 and 15 um east of it), and the south root buffer, which ``flow/top/cts.tcl`` puts
+beside the start gate, was legalized 20 um west and 15 um south of the gate, so the gate drove
+55 um of root net against 5 um on T35. The ECO stage moves the mux and the gate beside the PLL's
+output again, but not the root buffers.
+
+The ECO stage needed three commits. On T37's detailed route its design repair stopped at its first
+step with ``RSZ-0074`` (the resizer could not build the tree of net ``_19803_`` from the stored
+global routes, whose guides miss the gcell of one of its four loads). ``c08613a`` and ``ef30bef``
+let such a round go on with its changed nets estimated from their placement (T37a). T37a's route
+ended with 0 violations after 34 passes (78 minutes at 8 threads), with setup +1.3 ps and hold
++11.7 ps but 58 slew misses, 61 after the swap stage: a slew buffer of the repair drove 40 loads
+at 334 to 358 ps, and six BUFx3 drove new wire buffers at up to 385 ps. The placement estimates
+read those nets short, so T37a was not signed off. ``cdedaae`` instead routes every net globally
+again before the first round's repair, and T37 ran its ECO stage, the edit stage, finishing and the
+GDS from that commit at 14 threads (``LEVEL_THREADS_top=14``; the earlier stages ran at 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T37a (``ef30bef``, 8 threads)
+     - T37 (``cdedaae``, 14 threads)
+     - T37b (``3f25fb4``, 14 threads)
+   * - nets widened on M7
+     - 57
+     - 16
+     - 19 (16 by the rule, 3 by name)
+   * - ECO route
+     - 18,148, 4,747, 3,951, 971 ... 0 after 34 passes (82 minutes)
+     - 15,575, 3,826, 3,154, 381 ... 0 after 27 passes (30 minutes)
+     - 15,964, 3,879, 2,935, 347 ... 0 after 16 passes (32 minutes)
+   * - ECO stage, after (slow setup / fast hold, ps)
+     - +1.3 / +11.7
+     - +2.9 / +14.1
+     - +7.9 / +14.3
+   * - slew misses after the ECO stage, after the swap stage
+     - 58, 61
+     - 2, 2
+     - 0, 0
+   * - router markers for the edit stage
+     - 0
+     - 0
+     - 0
+
+T37's whole sign-off run (``signoff run signoff/flurries_top.toml -j 14 --record``) failed two
+checks and was stopped after 14 of them, since the layout was to be replaced::
+
+    FAIL  electrical   13 of 19 items passed, 116 s
+            fail slew/func/SS: 2 pins over; worst wire11017/A 0.3262 ns (at most 0.32), wire11021/A 0.3249 ns (at most 0.32)
+    FAIL  slack        71 of 72 items passed, 121 s
+            fail output_setup/func/SS: -0.00124 ns (at least 0), u_slice2/scan_out[0] to scan_out[4]; 1 of 128 endpoints miss, by 0.00124 ns in all
+
+Crossings (with the new reset chain ``u_core_pin_capture``), equivalence, the bench and coverage
+had passed. ``3f25fb4`` widens the three nets by name (``ECO_BUDGET_WIDE``: ``place7331`` and
+``place7303`` before the two slew pins, ``wire11710`` on the ``scan_out[4]`` path, where it drove
+37 fF), and T37b ran the ECO stage again on T37's detailed route from that commit, in a copy of
+T37's build folder with the earlier stages held (``make -o .../2_1_floorplan.odb top-layout
+LEVEL_THREADS_top=14``, after moving T37's ``5_3_timing.odb`` aside). The three names repeated, and
+the stage's swap step found nothing to swap.
+
+T37b's whole sign-off run (``signoff run signoff/flurries_top.toml -j 14 --record``, from
+``3f25fb4``) ended::
+
+    FAIL  ir           3 of 4 items passed, 718 s
+            fail drop/VSS: 1.4001 % (at most 1.4), 9.8 mV at u_read.beat_data[90]$_DFFE_PP_ (242.379, 298.08)
+    PASS  drc          3 of 3 items passed, 2327 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF FAIL flurries_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +3.7 ps (func SS) and hold +9.1 ps (capture FF) in every mode and corner, slew and
+capacitance within their limits, crossings (with ``u_core_pin_capture`` among the reset chains),
+equivalence, the comparison with the RTL, gate-level simulation, the bench, coverage, mutants
+(29 of 30, 17 of 20 in control logic), LVS, routing, clocks and the deck on 286 of 1,426 windows
+pass, and ``levels`` finds the slice's and re-rank's repeated reports current. The static drop is
+1.3986% on VDD, 1.4001% on VSS, 0.62% on VDDA and 0.27% on VSSA (estimates, typical-only SRAM
+views). The worst VSS node is a row end beside a crossing SRAM at the top block's north edge, next to
+the clock leaf buffer ``clkbuf_leaf_60_clk_fabric``; T37's placement has its two densest bins (93.1%
+and 87.3%) in that column. No fix was tried. The run wrote the top's rows of ``signoff.csv``.
+
+Own scripts on T37b: ``make top-check`` passes (utilization 51.8%), as do ``check-insertion``
+(minimum 172.9, mean 480.2, maximum 572.2 ps in slice 2 against 595 ps, estimates), ``check-vt``
+(4.4%) and ``check-scan`` (12 chains, 27,571 scan flops). ``check-flat`` meets setup and hold in
+every mode and corner, with the partitions' SRAM views derated by 10% (func SS setup +1.7 ps, func
+FF hold +10.4 ps, estimates), and fails on two of the re-rank's port budgets at SS: ``bound_valid``
+uses 665.5 ps of 400 (488.1 at TT) and ``result_ready`` 447.2 ps of 400. ``check-ir`` fails on VSS
+with the sign-off run's figures, and ``check-density`` finds 7 of 116 bins over 80% (worst 93.1%)
+on T37's placement. The three misses are in ``signoff/pending``. T37b is drawn in
+``pictures/top_routed_t37b.png``.

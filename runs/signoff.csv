@@ -35,16 +35,16 @@ flurries_top,bench_reload_cycles,1088
 flurries_top,bench_rerank_cycles,32
 flurries_top,bench_scan_candidates,32
 flurries_top,bench_scan_cycles,4096
-flurries_top,cell_area_um2,4808.18
+flurries_top,cell_area_um2,4797.13
 flurries_top,core_area_um2,139835
 flurries_top,die_area_um2,139835
-flurries_top,excepted_endpoints,6711
+flurries_top,excepted_endpoints,6717
 flurries_top,exceptions,18
-flurries_top,hold_slack_ns,0.012292
+flurries_top,hold_slack_ns,0.00912
 flurries_top,max_delays_ns,0.9375
 flurries_top,period_ns,1
-flurries_top,power_mw,352.892
-flurries_top,setup_slack_ns,0.040742
-flurries_top,synth_cells,25458
-flurries_top,timed_endpoints,35136
-flurries_top,wire_length_um,417731
+flurries_top,power_mw,353.06
+flurries_top,setup_slack_ns,0.003742
+flurries_top,synth_cells,25654
+flurries_top,timed_endpoints,35145
+flurries_top,wire_length_um,434641

@@ -8,29 +8,33 @@ read manager, and returns the 16 nearest codes of each query on an AXI4-Stream o
 holds four hardened scan slices, one hardened re-rank partition, the clock-domain crossings to the
 fabric clock and a black-box PLL.
 
-![Top level after routing (T36), with the partitions as abstracts](runs/pictures/top_routed_t36.png)
+![Top level after routing (T37b), with the partitions as abstracts](runs/pictures/top_routed_t37b.png)
 
-The RTL carries the mends of five faults at the ports, each with a bench test that fails without
-it (`runs/port_mends.rst`), and every level was built again on it from an empty build folder. On
-this RTL the slice signs off (R2d: SIGNOFF PASS, 27 checks, setup +8.4 / hold +13.4 ps) and so does
-the re-rank (R2: SIGNOFF PASS, 27 checks, setup +55.4 / hold +12.8 ps). The top T36 signs off as
-well (SIGNOFF PASS, 29 checks, setup +40.7 / hold +12.3 ps in every mode and corner), on the
-partition layouts above, so every level of the mended RTL is signed off. The top was built again
-from synthesis with a taller PLL region (58.86 um), because the nets that turn over the PLL ring
-overflowed the former band, and its ECO stage widens four crossings by name. Two wires at the PLL
-ring and one in the slice are drawn by a wire edit stage after the router
-(`flow/common/route_edit.tcl`). Two of the project's own checks still miss:
-flat timing finds the re-rank's `bound_valid` over its port budget, and 7 placement bins of the
-top block are over 80% (see Open).
+The RTL carries the mends of six faults at the ports, each with a bench test that fails without
+it (`runs/port_mends.rst`). On this RTL the slice signs off (R2d: SIGNOFF PASS, 27 checks, setup
++8.4 / hold +13.4 ps) and so does the re-rank (R2: SIGNOFF PASS, 27 checks, setup +55.4 / hold
++12.8 ps); both whole runs were repeated after the sixth mend, which is in the top alone, with the
+same figures. The top T37b, on the partition layouts above, is not signed off: its whole sign-off
+run passes 28 of 29 checks (setup +3.7 / hold +9.1 ps in every mode and corner) and fails on the
+static drop of VSS, 1.4001% against its 1.4% limit. For the sixth mend the top was built again
+from synthesis (T37), and T37b is its ECO stage run again on T37's detailed route with three
+crossings widened by name. One wire in the slice is drawn by a wire edit stage
+after the router (`flow/common/route_edit.tcl`); on T37b the top's edit stage finds no marker. Three
+of the project's own checks miss on the top: flat timing finds the re-rank's `bound_valid` and
+`result_ready` over their port budgets, 7 placement bins of the top block are over 80%, and the
+static drop on VSS is 1.4001% against 1.4% (see Open).
 
-The layout of record before the mends, T33, rested on T19's detailed route and the named cells of
-`flow/top/t19_eco.mk`, which belong to that route; the file is outside the build and CI and runs at
-commit `a01a97d`. T36 comes from the committed flow's stages from synthesis on (`make top-layout`),
-with its ECO settings (`ECO_BUDGET_WIDE`, `ECO_SETUP_MARGIN`) and its two wire edits
-(`flow/top/route_edits.tcl`) committed beside it, but its stages ran in two worktrees and a copied
-build folder (`runs/README.rst`), and no clean rebuild of all three levels from an empty folder has
-been run since. Those names and paths belong to T36's route, so a change upstream of the ECO stage
-stops the ECO or the edit stage with an error rather than passing silently.
+The earlier layouts of record rest on settings that belong to their own routes, kept outside the
+build and CI: T33 on T19's route with the named cells of `flow/top/t19_eco.mk`, which runs at
+commit `a01a97d`, and T36 on T35's route with the named crossings of `flow/top/t36_eco.mk` and the
+wire edits of `flow/top/t36_route_edits.tcl`, which run at commit `1a1c6e3` (where they stood in
+`flow/top/config.mk` and `flow/top/route_edits.tcl`). T37b comes from the committed flow's stages
+from synthesis on (`make top-layout`), with its three names (`ECO_BUDGET_WIDE` in
+`flow/top/config.mk`, commit `3f25fb4`), but its stages ran in two worktrees and a copied build
+folder, the ECO stage and those after it at 14 threads and the others at 8
+(`runs/port_mends.rst`), and no clean rebuild of all three levels from an empty folder has been run
+since. The names belong to T37's route, so a change upstream of the ECO stage stops the stage with
+an error rather than passing silently.
 
 **RTL freeze** is declared at commit `0a57210`. Changes made after it:
 
@@ -50,7 +54,7 @@ stops the ECO or the edit stage with an error rather than passing silently.
 ## Targets and results
 
 Figures come from the runs named beside them (records in `runs/`, mainly `runs/port_mends.rst`).
-Routed figures come from slice R2d, re-rank R2 and top T36, all on the mended RTL. The commits
+Routed figures come from slice R2d, re-rank R2 and top T37b, all on the mended RTL. The commits
 behind earlier figures are listed at the end of `runs/README.rst`. Figures that rest on the kit's
 typical-only SRAM views are estimates.
 
@@ -62,40 +66,48 @@ typical-only SRAM views are estimates.
 | total logic cells | about 116,000 | 143,913 at 1 lane before the pair banks, which took 1,199 cells out of the top |  `runs/cell_counts.rst`, `doc/spec.rst` Levels |
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
-| top setup slack, placed, SS | WNS >= -47 ps | +73.4 ps (T35's placement, which T36 keeps; the placement stage's report, ideal clocks, estimate) | `runs/port_mends.rst` |
-| top setup / hold slack, routed | >= 0 | +40.7 / +12.3 ps in every mode and corner (T36, estimate) | sign-off run of the top, `runs/port_mends.rst` |
+| top setup slack, placed, SS | WNS >= -47 ps | +17.2 ps (T37's placement, which T37b keeps; the placement stage's report, ideal clocks, estimate) | `runs/port_mends.rst` |
+| top setup / hold slack, routed | >= 0 | +3.7 / +9.1 ps in every mode and corner (T37b, estimate) | sign-off run of the top, `runs/port_mends.rst` |
 | slice setup / hold slack, routed | >= 0 | +8.4 / +13.4 ps (R2d, estimate) | sign-off run of the slice (SIGNOFF PASS) |
 | re-rank setup / hold slack, routed | >= 0 | +55.4 / +12.8 ps (R2, estimate) | sign-off run of the re-rank (SIGNOFF PASS) |
-| flat setup / hold over both levels | >= 0, port budgets met | T36: setup +8.4 ps (func SS), hold +7.9 ps (func FF), met in every mode and corner; the re-rank's `bound_valid` uses 729.1 ps of its 400 ps budget at SS (estimates) | `make check-flat` |
+| flat setup / hold over both levels | >= 0, port budgets met | T37b: setup +1.7 ps (func SS), hold +10.4 ps (func FF), met in every mode and corner; the re-rank's `bound_valid` uses 665.5 ps of its 400 ps budget at SS (488.1 at TT) and its `result_ready` 447.2 ps of 400 at SS (estimates) | `make check-flat` |
 | die area | at most 140,000 um2 | 139,834 um2 | `doc/spec.rst`, Floorplan |
 | die aspect, long edge north | 1.5:1 | 457.92 x 305.37 um (1.4996:1) | `doc/spec.rst`, Floorplan |
-| utilization | 52% partitions, 54% top | slice 53.6% (R2d), re-rank 53.2% (R2); top 51.9% (T36) | sign-off placement check, `make top-check` |
-| placed density | no 10 um bin over 80% | T36: 7 of 116 bins over 80%, the worst 86.2%, in the top block beside the crossing SRAMs | `make check-density` |
-| SLVT share | at most 32% | slice 4.2% (R2d), re-rank 4.7% (R2), top 6.5% (T36) | `make check-vt` |
+| utilization | 52% partitions, 54% top | slice 53.6% (R2d), re-rank 53.2% (R2); top 51.8% (T37b) | sign-off placement check, `make top-check` |
+| placed density | no 10 um bin over 80% | T37: 7 of 116 bins over 80%, the worst 93.1% (x 240 to 250, y 280 to 290 um), in the top block beside the crossing SRAMs | `make check-density` |
+| SLVT share | at most 32% | slice 4.2% (R2d), re-rank 4.7% (R2), top 4.4% (T37b) | `make check-vt` |
 | channels | at most 12 um | 2.592 um between the re-rank and each slice | `doc/spec.rst`, `make top-check` |
-| static IR drop | 0.6% partition, 1.4% top | slice 0.45% (R2d), re-rank 0.32% (R2); top VDD 1.22%, VSS 1.32%, VDDA 0.62%, VSSA 0.27% (T36); all estimates | sign-off runs, `make check-ir` |
-| insertion delay from the PLL | at most 595 ps | top T36 mean 454.4 ps, max 546.5 ps in slice 2 (estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share (partition layouts before the mends, `runs/partition_routing.rst`; not measured on R2d or R2) | `make check-insertion` |
-| mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 18, re-rank 26 / 17, top 29 / 17 (CI on `1ac3cec`; slice R2d's whole run the same) | signoff mutants check |
-| code coverage of the bench | 90% lines and branches | top 98.5 / 97.3% (CI on `1ac3cec`) | signoff coverage check |
-| DRC, LVS, routing | no error | slice R2d and re-rank R2 pass; top T36 passes routing, LVS and the deck on the 286 of 1,426 windows it ran | sign-off runs, `runs/port_mends.rst` |
+| static IR drop | 0.6% partition, 1.4% top | slice 0.45% (R2d), re-rank 0.32% (R2); top VDD 1.3986%, VSS 1.4001% (over the limit), VDDA 0.62%, VSSA 0.27% (T37b); all estimates | sign-off runs, `make check-ir` |
+| insertion delay from the PLL | at most 595 ps | top T37b mean 480.2 ps, max 572.2 ps in slice 2 (estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share (partition layouts before the mends, `runs/partition_routing.rst`; not measured on R2d or R2) | `make check-insertion` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 18, re-rank 26 / 17, top 29 / 17 (function checks on `15be85a`; the whole runs of the slice, the re-rank and T37b the same) | signoff mutants check |
+| code coverage of the bench | 90% lines and branches | top 98.5 / 97.3% (function checks on `15be85a`) | signoff coverage check |
+| DRC, LVS, routing | no error | slice R2d and re-rank R2 pass; top T37b passes routing, LVS and the deck on the 286 of 1,426 windows it ran | sign-off runs, `runs/port_mends.rst` |
 
 ## Open
 
-* Flat timing on T36 (`make check-flat`) meets setup and hold in every mode and corner, with the
-  partitions' SRAM views derated by 10% as their own constraints do, but the re-rank's output
-  `bound_valid` uses 729.1 ps of its 400 ps port budget at SS (539.8 at TT, 425.5 at FF). The path
-  was not traced on T36. Listed in `signoff/pending`.
-* Placed density: 7 of 116 bins of T36's placement are over 80% (worst 86.2%), all in the top block,
-  which the taller PLL region shortened by 6.48 um. Listed in `signoff/pending`.
-* The ECO settings and the wire edits of T36 name cells and coordinates of its route. A new route
-  needs new ones: the stages stop on a name or marker they do not find.
+* The top T37b is not signed off. Its whole sign-off run (`signoff run signoff/flurries_top.toml
+  -j 14 --record`, from `3f25fb4`) ends SIGNOFF FAIL on `ir` alone: VSS drops 9.80 mV, 1.4001% of
+  0.7 V against 1.4%, at `u_read.beat_data[90]` (242.4, 298.1 um), a row end beside a crossing SRAM
+  at the top block's north edge, next to the clock leaf buffer `clkbuf_leaf_60_clk_fabric`; VDD
+  reads 1.3986%. T36 read 1.22 / 1.32% on T35's placement; T37's placement has its densest bins
+  (93.1%, 87.3%) in the same column. No fix was tried in this stop.
+* Flat timing on T37b (`make check-flat`) meets setup and hold in every mode and corner, with the
+  partitions' SRAM views derated by 10% as their own constraints do (func SS setup +1.7 ps, func FF
+  hold +10.4 ps), but two of the re-rank's port budgets miss at SS: its output `bound_valid` uses
+  665.5 ps of 400 (488.1 at TT) and its input `result_ready` 447.2 ps of 400. The paths were not
+  traced on T37b. Listed in `signoff/pending`.
+* Placed density: 7 of 116 bins of T37's placement, which T37b keeps, are over 80% (worst 93.1%),
+  all in the top block beside the crossing SRAMs. Listed in `signoff/pending`.
+* The three names of `ECO_BUDGET_WIDE` in `flow/top/config.mk` belong to T37's route. A new route
+  needs new ones: the ECO stage stops on a name it does not find.
 * The partitions' timing views give setup at a 200 ps input slew and carry that limit
   (`runs/view_budget.rst`); the partitions' own sign-off still times their inputs from a BUFx4 edge,
   and the top's hand-off model is still written at an ideal input edge.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
-  and `make top-check`. On T36, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
-  flops), `check-ir` and `top-check` pass. `make handoff` has not run on the mended RTL.
+  and `make top-check`. On T37b, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
+  flops) and `top-check` pass; `check-ir` fails on VSS (1.4001%, listed in `signoff/pending`).
+  `make handoff` has not run on the mended RTL.
 * Release 1.0 (`doc/release.rst`, tag `v1.0`) holds the RTL before the mends.
 
 ## Choices made from the first results

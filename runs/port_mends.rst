@@ -413,9 +413,12 @@ Top T37
 synthesis in a worktree of that commit at 8 threads, on slice R2d's and re-rank R2's layouts, with
 the flow of T35 and T36 but without T36's named crossings and wire edits, which name cells and
 coordinates of T35's route (``flow/top/t36_eco.mk`` and ``flow/top/t36_route_edits.tcl`` hold
-them, outside the flow chain, and run at ``1a1c6e3``). The slice's and re-rank's whole sign-off
-runs were repeated on ``dbe5c92``, since the top's bench reads the changed file, and ended SIGNOFF
-PASS with the same figures (27 passed each; slice +8.4 / +13.4 ps, re-rank +55.4 / +12.8 ps).
+them, outside the flow chain, and run with the flow of ``1a1c6e3``). The slice's and re-rank's
+whole sign-off runs were repeated from ``7175fa1`` (the RTL of ``dbe5c92``, 3 threads each,
+``--record``), since their benches read the changed file, and ended SIGNOFF PASS with the same
+figures (27 passed each; slice +8.4 / +13.4 ps, re-rank +55.4 / +12.8 ps). Their function checks
+on the bench of ``15be85a`` (``--only lock,design,bench,coverage,mutants``) pass with the same
+mutant counts.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,9 @@
 # ROUTE_EDITS=flow/top/t36_route_edits.tcl. It holds the settings that
 # belong to that route alone: the cell names below are T35's ECO repair
 # buffers, and a new route gives other names, so the project's own flow
-# chain (flow/top/top.mk) reads flow/top/config.mk without them.
+# chain (flow/top/top.mk) reads flow/top/config.mk without them. They
+# reproduce T36 with the flow of commit 1a1c6e3, where they stood in
+# flow/top/config.mk and flow/top/route_edits.tcl.
 include flow/top/config.mk
 
 # Crossings widened by name

@@ -531,4 +531,6 @@ FF hold +10.4 ps, estimates), and fails on two of the re-rank's port budgets at 
 uses 665.5 ps of 400 (488.1 at TT) and ``result_ready`` 447.2 ps of 400. ``check-ir`` fails on VSS
 with the sign-off run's figures, and ``check-density`` finds 7 of 116 bins over 80% (worst 93.1%)
 on T37's placement. The three misses are in ``signoff/pending``. T37b is drawn in
-``pictures/top_routed_t37b.png``.
+``pictures/top_routed_t37b.png``, T37's route in ``pictures/top_routed_t37.png`` and T37's
+placement, which T37b keeps, in ``pictures/top_place_t37.png`` (``make picture WIDTH=320``). T37a's
+databases were overwritten by T37's ECO stage in the same build folder, so it has no picture.

@@ -108,6 +108,8 @@ typical-only SRAM views are estimates.
   and `make top-check`. On T37b, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
   flops) and `top-check` pass; `check-ir` fails on VSS (1.4001%, listed in `signoff/pending`).
   `make handoff` has not run on the mended RTL.
+* `make ci` took 26 minutes in a clean clone on `3f25fb4` (14 of 14 passed), above the 20 minutes
+  aimed at; it ran beside the top's sign-off run.
 * Release 1.0 (`doc/release.rst`, tag `v1.0`) holds the RTL before the mends.
 
 ## Choices made from the first results

@@ -128,14 +128,10 @@ export ECO_PARTITION_SLEW_TARGET = 175
 
 # Crossings widened by name
 #
-# T37's sign-off read two nets that cross the re-rank over the 320 ps slew
-# limit at their far end (wire11017/A 326.2 ps behind place7331, wire11021/A
-# 324.9 ps behind place7303) and scan_out[4] 1.2 ps short of setup, its path
-# from slice 2 crossing the die behind wire11710 (37 fF). place7331 and
-# place7303 come from the placement stage, wire11710 from the ECO stage's
-# repair on T37's detailed route, so the names hold while that route does,
-# and a name not found stops the stage. T35's names are in flow/top/t36_eco.mk.
-export ECO_BUDGET_WIDE = place7331 place7303 wire11710
+# ECO_BUDGET_WIDE names drivers of nets that the ECO stage widens on M7
+# beside those its rule finds. The names belong to one route, and a name not
+# found stops the stage, so the flow chain names none: the names of T35's
+# and T37's routes are in flow/top/t36_eco.mk and flow/top/t37_eco.mk.
 
 # Setup is repaired 25 ps past zero, because T35's slack fell by 31 ps from
 # the repair's estimate to the routed extraction.

@@ -165,14 +165,20 @@ proc row_end_straps {block tech} {
 
     # Find the row ends beside SRAMs
     #
-    # Each end is keyed by its x and the direction into the row.
+    # Each end is keyed by its x and the direction into the row. The rows
+    # in the halo above and below an SRAM end where the rows beside it end,
+    # so they count too. With only the rows beside the SRAM, the straps
+    # stopped at its top and bottom edges, the rails of the halo rows hung
+    # 5 um along from the nearest core strap's via, and sign-off read its
+    # worst static IR on T37b there: 1.4001% on VSS at y 298.08 um, above a
+    # read-data SRAM, and 1.3986% on VDD at y 263.25 um, below one.
     set ends [dict create]
     foreach inst [$block getInsts] {
         if {![string match fakeregfile* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         foreach row [$block getRows] {
             set row_box [$row getBBox]
-            if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+            if {[$row_box yMax] <= [$box yMin] - $gap || [$row_box yMin] >= [$box yMax] + $gap} continue
             if {[$row_box xMax] <= [$box xMin] && [$row_box xMax] >= [$box xMin] - $gap} {
                 set key [list [$row_box xMax] -1]
             } elseif {[$row_box xMin] >= [$box xMax] && [$row_box xMin] <= [$box xMax] + $gap} {

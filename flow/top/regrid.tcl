@@ -10,6 +10,10 @@
 # fastroute.tcl blocks M7 over the slices again. The core straps on M1 to M7
 # come back where they were, so the global routes still fit them; the
 # detailed router works around the SRAMs' new M7 straps.
+#
+# T37c takes T37's route, drawn before the row-end straps reached the rows in
+# the SRAMs' halos; the straps' new ends on M5 lie in those halos, and the
+# detailed router works around them as around the SRAMs' M7 straps.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]

@@ -6,8 +6,10 @@ TOP_BUILD ?= $(PARTITION_BUILD)/top
 TOP_THREADS := $(or $(LEVEL_THREADS_top),8)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
+# DESIGN_CONFIG_<level> names another settings file for a level's stages,
+# such as flow/top/t37_eco.mk for the ECO stage on T37's route.
 orfs_level = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/$(1)/config.mk NUM_CORES=$(TOP_THREADS) \
+	DESIGN_CONFIG=$(or $(DESIGN_CONFIG_$(1)),flow/$(1)/config.mk) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 partition_results = $(PARTITION_BUILD)/$(1)/results/asap7/flurries_$(1)/base
 abstracts := $(TOP_BUILD)/abstract

@@ -1,0 +1,29 @@
+# Top ECO stage on T37's detailed route
+#
+# T37 is the top built from synthesis on the RTL with the core_rst_n capture
+# (runs/port_mends.rst, Top T37). This file holds the settings that belong
+# to its route alone, for the ECO stage and the steps after it on that
+# route: give it as DESIGN_CONFIG_top=flow/top/t37_eco.mk, with the earlier
+# stages' databases held (make -o). The project's own flow chain reads
+# flow/top/config.mk without them.
+include flow/top/config.mk
+
+# Crossings widened by name
+#
+# T37's sign-off read two nets that cross the re-rank over the 320 ps slew
+# limit at their far end (wire11017/A 326.2 ps behind place7331, wire11021/A
+# 324.9 ps behind place7303) and scan_out[4] 1.2 ps short of setup, its path
+# from slice 2 crossing the die behind wire11710 (37 fF). place7331 and
+# place7303 come from the placement stage, wire11710 from the ECO stage's
+# repair on T37's detailed route. With these names and without the grid
+# script below, the stage gave T37b (commit 3f25fb4, where they stood in
+# flow/top/config.mk).
+export ECO_BUDGET_WIDE = place7331 place7303 wire11710
+
+# Supply grid drawn again
+#
+# T37's route was drawn on the grid before the row-end straps reached the
+# rows in the SRAMs' halos (flow/top/grid.tcl), where T37b's sign-off read
+# its worst static IR. flow/top/regrid.tcl draws the present grid with no
+# signal wire in place, before the ECO stage's detailed route (T37c).
+export ECO_GRID_SCRIPT = flow/top/regrid.tcl

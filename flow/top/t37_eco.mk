@@ -15,10 +15,18 @@ include flow/top/config.mk
 # 324.9 ps behind place7303) and scan_out[4] 1.2 ps short of setup, its path
 # from slice 2 crossing the die behind wire11710 (37 fF). place7331 and
 # place7303 come from the placement stage, wire11710 from the ECO stage's
-# repair on T37's detailed route. With these names and without the grid
-# script below, the stage gave T37b (commit 3f25fb4, where they stood in
-# flow/top/config.mk).
+# repair on T37's detailed route. With these names alone, the stage gave
+# T37b (commit 3f25fb4, where they stood in flow/top/config.mk).
 export ECO_BUDGET_WIDE = place7331 place7303 wire11710
+
+# Driver sized by name
+#
+# T37c's sign-off read _42038_/B at 322.1 ps of slew against 320 at FF. It is
+# the far load of the 71-load select net behind place8199, a BUFx10 of the
+# placement stage that the swap stage had taken to SLVT, 15 um south of the
+# other loads in the channel between two crossing SRAMs. The ECO stage sizes
+# the driver up before its repairs (T37c2).
+export ECO_BUDGET_SIZES = place8199 BUFx16f_ASAP7_75t_L
 
 # Supply grid drawn again
 #

@@ -25,8 +25,11 @@ export ECO_BUDGET_WIDE = place7331 place7303 wire11710
 # the far load of the 71-load select net behind place8199, a BUFx10 of the
 # placement stage that the swap stage had taken to SLVT, 15 um south of the
 # other loads in the channel between two crossing SRAMs. The ECO stage sizes
-# the driver up before its repairs (T37c2).
-export ECO_BUDGET_SIZES = place8199 BUFx16f_ASAP7_75t_L
+# the driver up before its repairs. Sized to BUFx16f (T37c2), the driver
+# found no room among the held cells and was legalized 18 um east, beyond the
+# next SRAM, and 57 loads of the net read 322 to 499 ps. BUFx12 is two sites
+# wider than BUFx10 (T37c3).
+export ECO_BUDGET_SIZES = place8199 BUFx12_ASAP7_75t_L
 
 # Supply grid drawn again
 #

@@ -695,6 +695,25 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 0 (router), deck passes
      - 4,872
      - ``port_mends.rst``
+   * - top, T37c: T37's route, ECO with the grid drawn again (row-end straps into the SRAM halos,
+       ``5cf85c9``)
+     - whole sign-off run (SIGNOFF FAIL, 28 passed: electrical, one pin 2.1 ps over)
+     - +4.7
+     - 0
+     - +9.7
+     - 12
+     - 0 (router), deck passes
+     - 4,797
+     - ``port_mends.rst``
+   * - top, T37c2: as T37c, ``place8199`` sized to BUFx16f (``6aa02c1``)
+     - ECO stage's route and finishing (57 slew misses), sign-off stopped
+     -
+     - 0
+     -
+     - 12
+     - 0 (router)
+     -
+     - ``port_mends.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.
@@ -860,3 +879,9 @@ stage and finishing from ``cdedaae`` at 14 threads (T37a's ECO stage from ``ef30
 ran its ECO stage and finishing from a worktree of ``3f25fb4`` at 14 threads on a copy of T37's
 build folder, and its whole sign-off run from the main checkout at ``3f25fb4`` (``--record``).
 T36's databases were kept aside. T37b is drawn in ``pictures/top_routed_t37b.png``.
+
+T37c ran its ECO stage and finishing from a worktree of ``5cf85c9`` at 7 threads on a copy of T37's
+build folder (``DESIGN_CONFIG_top=flow/top/t37_eco.mk``), and its whole sign-off run from the main
+checkout at ``5cf85c9`` (``--record``). T37c2 ran the same way from ``6aa02c1`` at 8 threads. T38
+ran the chain of ``5cf85c9`` from the floorplan at 8 threads in a worktree of its own and was
+stopped in its ECO stage; T37b's and T37c2's databases were kept aside.

@@ -534,3 +534,83 @@ on T37's placement. The three misses are in ``signoff/pending``. T37b is drawn i
 ``pictures/top_routed_t37b.png``, T37's route in ``pictures/top_routed_t37.png`` and T37's
 placement, which T37b keeps, in ``pictures/top_place_t37.png`` (``make picture WIDTH=320``). T37a's
 databases were overwritten by T37's ECO stage in the same build folder, so it has no picture.
+
+Top T37c
+--------
+
+T37b's static drop peaked where the rows in the halos of the crossing SRAMs end. The row-end straps
+of ``flow/top/grid.tcl`` covered only the rows beside each SRAM, so the rails of the halo rows above
+and below it hung 5 um along from the nearest core strap's via: VSS 9.80 mV at y 298.08 um, 0.9 um
+above a read-data SRAM's top edge, and VDD 9.79 mV at y 263.25 um, 0.3 um below the bottom edge of
+one.
+``5cf85c9`` lets the row-end straps reach the rows in the halos. OpenROAD's static analysis on
+T37b's final database with the grid drawn again, sign-off's instance powers and the bump points of
+``signoff/flurries_top.toml`` (a throw-away session, not committed) read 9.79 / 9.80 mV with the
+old grid, as sign-off had, and 8.24 mV (1.18%) on VDD and 8.72 mV (1.25%) on VSS with the new one.
+
+The new grid changes the grid stage, so the chain from placement on would run again; T38 did so
+from a worktree of ``5cf85c9`` at 8 threads, and its placement came out cell for cell equal to T37's
+(same instances, masters and locations). T38 was stopped in its ECO stage (see below). T37c instead
+ran the ECO stage on T37's detailed route from ``5cf85c9`` at 7 threads, in a copy of T37's build
+folder, with the settings of ``flow/top/t37_eco.mk`` (T37b's three names and
+``ECO_GRID_SCRIPT = flow/top/regrid.tcl``, which draws the present grid with no signal wire in place
+before the stage's detailed route)::
+
+    make -o <results>/2_1_floorplan.odb -o <results>/2_4_pdn.odb -o <results>/3_place.odb \
+         -o <results>/4_cts.odb -o <results>/5_1_grt.odb -o <results>/5_2_route.odb \
+         top-layout LEVEL_THREADS_top=7 DESIGN_CONFIG_top=flow/top/t37_eco.mk
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T37b (``3f25fb4``, 14 threads)
+     - T37c (``5cf85c9``, 7 threads)
+     - T37c2 (``6aa02c1``, 8 threads)
+   * - ECO route
+     - 15,964 ... 0 after 16 passes (32 minutes)
+     - 16,282, 4,058, 3,066, 398, 141 ... 0 after 12 passes (47 minutes)
+     - 15,900, 4,263, 3,027, 495, 166 ... 0 after 17 passes
+   * - ECO stage, after (slow setup / fast hold, ps)
+     - +7.9 / +14.3
+     - +9.0 / +13.8
+     - +9.0 / +14.2
+   * - slew misses after the ECO stage, after the swap stage
+     - 0, 0
+     - 2, 1 (``_42038_/B`` 322.1 ps behind ``place8199``)
+     - 57, 57 (every far load of ``place8199``'s net, 322 to 499 ps)
+
+T37c's whole sign-off run (``signoff run signoff/flurries_top.toml -j 7 --record``, from the main
+checkout at ``5cf85c9``) ended::
+
+    FAIL  electrical   16 of 19 items passed, 211 s
+            fail slew/func/FF: 1 pins over; worst _42038_/B 0.3221 ns (at most 0.32)
+            fail slew/capture/FF: 1 pins over; worst _42038_/B 0.3221 ns (at most 0.32)
+            fail slew/shift/FF: 1 pins over; worst _42038_/B 0.3221 ns (at most 0.32)
+    PASS  ir           4 of 4 items passed, 861 s
+    PASS  drc          3 of 3 items passed, 3290 s
+    SIGNOFF FAIL flurries_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The static drop is 1.18% on VDD (at ``clkbuf_leaf_100_clk_fabric``), 1.25% on VSS (at
+``clkbuf_leaf_62_clk_fabric``, 240.3, 295.4 um), 0.62% on VDDA and 0.27% on VSSA, as the throw-away
+session had read (estimates, typical-only SRAM views); ``make check-ir`` on that run's output passed.
+Setup +4.7 ps and hold +9.7 ps in every mode and corner; crossings, equivalence, the comparison with
+the RTL, gate-level simulation, the bench, coverage, mutants, LVS, routing, clocks and the deck on
+286 of 1,426 windows pass. The one pin over is the far load of a 71-load select net (the read
+pointer of the read-data crossing, behind the placement buffer ``place8199``), 15 um south of the
+other loads in the channel between two crossing SRAMs; the swap stage had already taken the driver
+to SLVT. The run wrote the top's rows of ``signoff.csv``.
+
+``6aa02c1`` sizes ``place8199`` up to BUFx16f by name (``ECO_BUDGET_SIZES``) ahead of the ECO
+stage's repairs. In T37c2 the larger cell found no room among the held cells of the densest bins,
+was legalized 18 um east and 7 um south, beyond the next SRAM, and 57 loads of its net read 322 to
+499 ps; T37c2's sign-off run was stopped after its first checks, and its databases are kept aside,
+not used. ``3a40d53`` sizes it to BUFx12 instead, two sites wider than BUFx10 (T37c3, below).
+
+T38's stages up to the detailed route ran to the end (detailed route 16,450, 4,137, 3,378, 411, 182,
+123, 112 in its six passes, against T37's 14,806 ... 10; global route setup -23.2 ps against T37's
+-8.2). Its first ECO stage ran with ``place7331`` and ``place7303`` named in a working copy of
+``flow/top/config.mk`` and stopped with "the net of budget driver place7331 cannot be widened" (the
+stage widens only a net whose driver is a BUFx16f or an INVx13; the cause on T38's route was not
+traced); its second, with no name, was stopped in its detailed route to free the threads for T37c2.
+No T38 database is used.

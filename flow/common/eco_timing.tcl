@@ -535,6 +535,23 @@ foreach {name master} [expr {[info exists ::env(ECO_BUDGET_SIZES)] ? $::env(ECO_
     replace_cell $cell $master
     incr budget_sized
 }
+
+# ECO_BUDGET_BUFFERS gives load pins, buffer masters and locations (um) in
+# fours. Each pin gets a buffer of its own at that location, which takes a
+# far load and its branch off a long net: the buffer stands where the branch
+# leaves the net's other loads, and the legalizer below finds it a place.
+set budget_buffered 0
+foreach {name master x y} [expr {[info exists ::env(ECO_BUDGET_BUFFERS)] ? $::env(ECO_BUDGET_BUFFERS) : {}}] {
+    set pin [get_pins -quiet $name]
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {[llength $pin] != 1 || $lib_cell eq "" || ![string is double -strict $x] || ![string is double -strict $y]} {
+        error "eco_timing: budget load pin $name, master $master or location $x $y not found"
+    }
+    insert_buffer -buffer_cell $lib_cell -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_budget_buffer -net_name eco_budget_net
+    incr budget_buffered
+}
+puts "eco_timing: $budget_buffered load pins buffered by name"
 foreach name [expr {[info exists ::env(ECO_BUDGET_WIDE)] ? $::env(ECO_BUDGET_WIDE) : {}}] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {

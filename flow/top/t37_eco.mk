@@ -19,17 +19,19 @@ include flow/top/config.mk
 # T37b (commit 3f25fb4, where they stood in flow/top/config.mk).
 export ECO_BUDGET_WIDE = place7331 place7303 wire11710
 
-# Driver sized by name
+# Far load buffered by name
 #
 # T37c's sign-off read _42038_/B at 322.1 ps of slew against 320 at FF. It is
 # the far load of the 71-load select net behind place8199, a BUFx10 of the
 # placement stage that the swap stage had taken to SLVT, 15 um south of the
-# other loads in the channel between two crossing SRAMs. The ECO stage sizes
-# the driver up before its repairs. Sized to BUFx16f (T37c2), the driver
-# found no room among the held cells and was legalized 18 um east, beyond the
-# next SRAM, and 57 loads of the net read 322 to 499 ps. BUFx12 is two sites
-# wider than BUFx10 (T37c3).
-export ECO_BUDGET_SIZES = place8199 BUFx12_ASAP7_75t_L
+# other loads in the channel between two crossing SRAMs. Sized up by name
+# (ECO_BUDGET_SIZES) the driver found no room among the held cells of those
+# dense bins: a BUFx16f (T37c2) was legalized 18 um east and 7 um south,
+# beyond the next SRAM, and 57 loads of the net read 322 to 499 ps; a BUFx12
+# (T37c3) went 16 um east, and 47 loads read over 320 ps. So the driver
+# stays, and a BUFx2 at the channel's mouth, among the other loads, takes the
+# far load and its branch off the net (T37c4).
+export ECO_BUDGET_BUFFERS = _42038_/B BUFx2_ASAP7_75t_L 240.5 300.5
 
 # Supply grid drawn again
 #

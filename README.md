@@ -150,10 +150,13 @@ use and fails when a tool is missing.
 ## Building and testing
 
 The test command is `make ci` (`scripts/ci.sh`). It runs the model's own check, the four-state and
-capture simulations, the port checks, the test of the partition view merge
-(`tests/view_budget_test.tcl`), `signoff run --only lock,design,bench,coverage,mutants` for every level, the slice
-through global placement with its floorplan and constraint checks, and `signoff run --early` on
-every level. It prints a closing line `N passed, N failed`.
+capture simulations, the port checks and the test of the partition view merge
+(`tests/view_budget_test.tcl`) one after another, beside `signoff run --only
+lock,design,bench,coverage,mutants` for every level; then, side by side, the slice through global
+placement with its floorplan and constraint checks and `signoff run --early` on it, and the
+re-rank's and the top's synthesis with `signoff run --early` on each. It prints a line for each of
+its 14 steps and a closing line `N passed, N failed`; a step that ends without a line of its own
+counts as failed.
 
 Other targets:
 

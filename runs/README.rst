@@ -714,6 +714,24 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 0 (router)
      -
      - ``port_mends.rst``
+   * - top, T37c3: as T37c, ``place8199`` sized to BUFx12 (``3a40d53``)
+     - ECO stage's route and finishing (47 slew misses), not signed off
+     - +9.1 (ECO stage's estimate)
+     - 0
+     - +13.4 (ECO stage's estimate)
+     - 12
+     - 0 (router)
+     -
+     - ``port_mends.rst``
+   * - top, T37c4: as T37c, ``_42038_/B`` buffered by name (``fcf0795``)
+     - ECO stage killed at 14 threads (out of memory); started again at 8 threads
+     -
+     -
+     -
+     - 12
+     -
+     -
+     - ``port_mends.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.
@@ -884,4 +902,6 @@ T37c ran its ECO stage and finishing from a worktree of ``5cf85c9`` at 7 threads
 build folder (``DESIGN_CONFIG_top=flow/top/t37_eco.mk``), and its whole sign-off run from the main
 checkout at ``5cf85c9`` (``--record``). T37c2 ran the same way from ``6aa02c1`` at 8 threads. T38
 ran the chain of ``5cf85c9`` from the floorplan at 8 threads in a worktree of its own and was
-stopped in its ECO stage; T37b's and T37c2's databases were kept aside.
+stopped in its ECO stage; T37b's and T37c2's databases were kept aside. T37c3 and T37c4 ran like
+T37c2 from ``3a40d53`` and ``fcf0795`` at 14 threads, T37c4 again at 8. T37c is drawn in
+``pictures/top_routed_t37c.png``.

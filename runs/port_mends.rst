@@ -605,7 +605,27 @@ to SLVT. The run wrote the top's rows of ``signoff.csv``.
 stage's repairs. In T37c2 the larger cell found no room among the held cells of the densest bins,
 was legalized 18 um east and 7 um south, beyond the next SRAM, and 57 loads of its net read 322 to
 499 ps; T37c2's sign-off run was stopped after its first checks, and its databases are kept aside,
-not used. ``3a40d53`` sizes it to BUFx12 instead, two sites wider than BUFx10 (T37c3, below).
+not used. ``3a40d53`` sized it to BUFx12 instead, two sites wider than BUFx10 (T37c3, 14 threads):
+that cell was legalized 16 um east, its route ended with 0 violations, and 47 loads of the net read
+over 320 ps after the swap stage (setup +9.1 / hold +13.4 ps), so T37c3 was not signed off.
+``fcf0795`` adds ``ECO_BUDGET_BUFFERS`` to the ECO stage, which gives a named load pin a buffer of
+its own at a named place: in ``flow/top/t37_eco.mk`` a BUFx2 at (240.5, 300.5) um, where the branch
+to ``_42038_`` leaves the net's other loads, takes that load and its 15 um branch off the net, and
+the driver stays a BUFx10 (T37c4). A throw-away timing session on T37c's ECO database had shown
+that no threshold swap mends the pin: the driver's output slew is 75 ps and the far pin's 322 ps,
+so the branch's wire makes the slew, and the SLVT flavors of the driver's own driver and of the far
+load left it at 322.1 and 322.9 ps. T37c4's ECO stage at 14 threads inserted the buffer, widened the
+same 19 nets and routed down to 10 violations in 8 passes, and in its ninth pass the router grew to
+49 GB and the kernel killed it (out of memory). It was started again at 8 threads (T37c2 had
+routed at 8 threads within the machine's 47 GB).
+
+T37c is drawn in ``pictures/top_routed_t37c.png`` (``make picture WIDTH=320``). Own scripts on T37c
+(from the main checkout at ``fcf0795``): ``make top-check`` passes (51.8%), ``check-insertion``
+(mean 480.4, maximum 572.3 ps against 595, estimates), ``check-vt`` (4.4%), ``check-scan`` (12 chains,
+27,571 scan flops) and ``check-ir`` on its sign-off run's output (1.18% VDD, 1.25% VSS) pass;
+``check-flat`` meets setup and hold in every mode and corner (func SS +1.9 ps, func FF hold
++10.4 ps) and misses the re-rank's ``bound_valid`` (665.0 ps of 400 at SS, 487.7 at TT) and
+``result_ready`` (448.8 ps of 400 at SS) budgets, as on T37b.
 
 T38's stages up to the detailed route ran to the end (detailed route 16,450, 4,137, 3,378, 411, 182,
 123, 112 in its six passes, against T37's 14,806 ... 10; global route setup -23.2 ps against T37's

@@ -8,33 +8,35 @@ read manager, and returns the 16 nearest codes of each query on an AXI4-Stream o
 holds four hardened scan slices, one hardened re-rank partition, the clock-domain crossings to the
 fabric clock and a black-box PLL.
 
-![Top level after routing (T37b), with the partitions as abstracts](runs/pictures/top_routed_t37b.png)
+![Top level after routing (T37c), with the partitions as abstracts](runs/pictures/top_routed_t37c.png)
 
 The RTL carries the mends of six faults at the ports, each with a bench test that fails without
 it (`runs/port_mends.rst`). On this RTL the slice signs off (R2d: SIGNOFF PASS, 27 checks, setup
 +8.4 / hold +13.4 ps) and so does the re-rank (R2: SIGNOFF PASS, 27 checks, setup +55.4 / hold
 +12.8 ps); both whole runs were repeated after the sixth mend, which is in the top alone, with the
-same figures. The top T37b, on the partition layouts above, is not signed off: its whole sign-off
-run passes 28 of 29 checks (setup +3.7 / hold +9.1 ps in every mode and corner) and fails on the
-static drop of VSS, 1.4001% against its 1.4% limit. For the sixth mend the top was built again
-from synthesis (T37), and T37b is its ECO stage run again on T37's detailed route with three
-crossings widened by name. One wire in the slice is drawn by a wire edit stage
-after the router (`flow/common/route_edit.tcl`); on T37b the top's edit stage finds no marker. Three
-of the project's own checks miss on the top: flat timing finds the re-rank's `bound_valid` and
-`result_ready` over their port budgets, 7 placement bins of the top block are over 80%, and the
-static drop on VSS is 1.4001% against 1.4% (see Open).
+same figures. The top T37c, on the partition layouts above, is not signed off: its whole sign-off
+run passes 28 of 29 checks (setup +4.7 / hold +9.7 ps in every mode and corner, static drop 1.18%
+on VDD and 1.25% on VSS against 1.4%) and fails on the slew of one pin, 322.1 ps against 320 at FF.
+For the sixth mend the top was built again from synthesis (T37); T37b ran its ECO stage again on
+T37's detailed route with three crossings widened by name and failed on the static drop of VSS
+(1.4001%); T37c ran it again with the row-end straps drawn into the crossing SRAMs' halos. One wire
+in the slice is drawn by a wire edit stage after the router (`flow/common/route_edit.tcl`); on T37c
+the top's edit stage finds no marker. Two of the project's own checks miss on the top: flat timing
+finds the re-rank's `bound_valid` and `result_ready` over their port budgets, and 7 placement bins
+of the top block are over 80% (see Open).
 
 The earlier layouts of record rest on settings that belong to their own routes, kept outside the
 build and CI: T33 on T19's route with the named cells of `flow/top/t19_eco.mk`, which runs at
 commit `a01a97d`, and T36 on T35's route with the named crossings of `flow/top/t36_eco.mk` and the
 wire edits of `flow/top/t36_route_edits.tcl`, which run at commit `1a1c6e3` (where they stood in
-`flow/top/config.mk` and `flow/top/route_edits.tcl`). T37b comes from the committed flow's stages
-from synthesis on (`make top-layout`), with its three names (`ECO_BUDGET_WIDE` in
-`flow/top/config.mk`, commit `3f25fb4`), but its stages ran in two worktrees and a copied build
-folder, the ECO stage and those after it at 14 threads and the others at 8
-(`runs/port_mends.rst`), and no clean rebuild of all three levels from an empty folder has been run
-since. The names belong to T37's route, so a change upstream of the ECO stage stops the stage with
-an error rather than passing silently.
+`flow/top/config.mk` and `flow/top/route_edits.tcl`). T37c is T37's detailed route (the committed
+flow's stages from synthesis at `dbe5c92`, 8 threads) with the ECO stage and the steps after it run
+from `5cf85c9` at 7 threads with the settings of `flow/top/t37_eco.mk` (`DESIGN_CONFIG_top`): T37b's
+three named crossings and `ECO_GRID_SCRIPT`, which draws the present grid again before the ECO
+stage's detailed route. The committed chain from the floorplan (`make top-layout`) now draws that
+grid in its grid stage; run so (T38), it placed every cell where T37 had, and it was stopped in its
+ECO stage, so it has no routed result. No clean rebuild of all three levels from an empty folder has
+been run since the release (`runs/port_mends.rst`).
 
 **RTL freeze** is declared at commit `0a57210`. Changes made after it:
 
@@ -54,7 +56,7 @@ an error rather than passing silently.
 ## Targets and results
 
 Figures come from the runs named beside them (records in `runs/`, mainly `runs/port_mends.rst`).
-Routed figures come from slice R2d, re-rank R2 and top T37b, all on the mended RTL. The commits
+Routed figures come from slice R2d, re-rank R2 and top T37c, all on the mended RTL. The commits
 behind earlier figures are listed at the end of `runs/README.rst`. Figures that rest on the kit's
 typical-only SRAM views are estimates.
 
@@ -66,48 +68,54 @@ typical-only SRAM views are estimates.
 | total logic cells | about 116,000 | 143,913 at 1 lane before the pair banks, which took 1,199 cells out of the top |  `runs/cell_counts.rst`, `doc/spec.rst` Levels |
 | slice setup slack, placed, SS | WNS >= -47 ps | +135.5 ps (estimate) | `runs/partition_placement.rst` |
 | re-rank setup slack, placed, SS | WNS >= -47 ps | +103.2 ps (estimate) | `runs/partition_placement.rst` |
-| top setup slack, placed, SS | WNS >= -47 ps | +17.2 ps (T37's placement, which T37b keeps; the placement stage's report, ideal clocks, estimate) | `runs/port_mends.rst` |
-| top setup / hold slack, routed | >= 0 | +3.7 / +9.1 ps in every mode and corner (T37b, estimate) | sign-off run of the top, `runs/port_mends.rst` |
+| top setup slack, placed, SS | WNS >= -47 ps | +17.2 ps (T37's placement, which T37c keeps; the placement stage's report, ideal clocks, estimate) | `runs/port_mends.rst` |
+| top setup / hold slack, routed | >= 0 | +4.7 / +9.7 ps in every mode and corner (T37c, estimate) | sign-off run of the top, `runs/port_mends.rst` |
 | slice setup / hold slack, routed | >= 0 | +8.4 / +13.4 ps (R2d, estimate) | sign-off run of the slice (SIGNOFF PASS) |
 | re-rank setup / hold slack, routed | >= 0 | +55.4 / +12.8 ps (R2, estimate) | sign-off run of the re-rank (SIGNOFF PASS) |
-| flat setup / hold over both levels | >= 0, port budgets met | T37b: setup +1.7 ps (func SS), hold +10.4 ps (func FF), met in every mode and corner; the re-rank's `bound_valid` uses 665.5 ps of its 400 ps budget at SS (488.1 at TT) and its `result_ready` 447.2 ps of 400 at SS (estimates) | `make check-flat` |
+| flat setup / hold over both levels | >= 0, port budgets met | T37c: setup +1.9 ps (func SS), hold +10.4 ps (func FF), met in every mode and corner; the re-rank's `bound_valid` uses 665.0 ps of its 400 ps budget at SS (487.7 at TT) and its `result_ready` 448.8 ps of 400 at SS (estimates) | `make check-flat` |
 | die area | at most 140,000 um2 | 139,834 um2 | `doc/spec.rst`, Floorplan |
 | die aspect, long edge north | 1.5:1 | 457.92 x 305.37 um (1.4996:1) | `doc/spec.rst`, Floorplan |
-| utilization | 52% partitions, 54% top | slice 53.6% (R2d), re-rank 53.2% (R2); top 51.8% (T37b) | sign-off placement check, `make top-check` |
+| utilization | 52% partitions, 54% top | slice 53.6% (R2d), re-rank 53.2% (R2); top 51.8% (T37c) | sign-off placement check, `make top-check` |
 | placed density | no 10 um bin over 80% | T37: 7 of 116 bins over 80%, the worst 93.1% (x 240 to 250, y 280 to 290 um), in the top block beside the crossing SRAMs | `make check-density` |
-| SLVT share | at most 32% | slice 4.2% (R2d), re-rank 4.7% (R2), top 4.4% (T37b) | `make check-vt` |
+| SLVT share | at most 32% | slice 4.2% (R2d), re-rank 4.7% (R2), top 4.4% (T37c) | `make check-vt` |
 | channels | at most 12 um | 2.592 um between the re-rank and each slice | `doc/spec.rst`, `make top-check` |
-| static IR drop | 0.6% partition, 1.4% top | slice 0.45% (R2d), re-rank 0.32% (R2); top VDD 1.3986%, VSS 1.4001% (over the limit), VDDA 0.62%, VSSA 0.27% (T37b); all estimates | sign-off runs, `make check-ir` |
-| insertion delay from the PLL | at most 595 ps | top T37b mean 480.2 ps, max 572.2 ps in slice 2 (estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share (partition layouts before the mends, `runs/partition_routing.rst`; not measured on R2d or R2) | `make check-insertion` |
-| mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 18, re-rank 26 / 17, top 29 / 17 (function checks on `15be85a`; the whole runs of the slice, the re-rank and T37b the same) | signoff mutants check |
+| static IR drop | 0.6% partition, 1.4% top | slice 0.45% (R2d), re-rank 0.32% (R2); top VDD 1.18%, VSS 1.25%, VDDA 0.62%, VSSA 0.27% (T37c; T37b read 1.3986% and 1.4001%); all estimates | sign-off runs, `make check-ir` |
+| insertion delay from the PLL | at most 595 ps | top T37c mean 480.4 ps, max 572.3 ps in slice 2 (estimates); slice from its pin 225.7 ps, re-rank 249.2 ps, against a 250 ps share (partition layouts before the mends, `runs/partition_routing.rst`; not measured on R2d or R2) | `make check-insertion` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | slice 27 / 18, re-rank 26 / 17, top 29 / 17 (function checks on `15be85a`; the whole runs of the slice, the re-rank and T37c the same) | signoff mutants check |
 | code coverage of the bench | 90% lines and branches | top 98.5 / 97.3% (function checks on `15be85a`) | signoff coverage check |
-| DRC, LVS, routing | no error | slice R2d and re-rank R2 pass; top T37b passes routing, LVS and the deck on the 286 of 1,426 windows it ran | sign-off runs, `runs/port_mends.rst` |
+| DRC, LVS, routing | no error | slice R2d and re-rank R2 pass; top T37c passes routing, LVS and the deck on the 286 of 1,426 windows it ran | sign-off runs, `runs/port_mends.rst` |
 
 ## Open
 
-* The top T37b is not signed off. Its whole sign-off run (`signoff run signoff/flurries_top.toml
-  -j 14 --record`, from `3f25fb4`) ends SIGNOFF FAIL on `ir` alone: VSS drops 9.80 mV, 1.4001% of
-  0.7 V against 1.4%, at `u_read.beat_data[90]` (242.4, 298.1 um), a row end beside a crossing SRAM
-  at the top block's north edge, next to the clock leaf buffer `clkbuf_leaf_60_clk_fabric`; VDD
-  reads 1.3986%. T36 read 1.22 / 1.32% on T35's placement; T37's placement has its densest bins
-  (93.1%, 87.3%) in the same column. No fix was tried in this stop.
-* Flat timing on T37b (`make check-flat`) meets setup and hold in every mode and corner, with the
-  partitions' SRAM views derated by 10% as their own constraints do (func SS setup +1.7 ps, func FF
+* The top T37c is not signed off. Its whole sign-off run (`signoff run signoff/flurries_top.toml
+  -j 7 --record`, from `5cf85c9`) ends SIGNOFF FAIL on `electrical` alone: `_42038_/B` reads
+  322.1 ps of slew against 320 at FF, the far load of a 71-load select net behind `place8199`,
+  15 um south of the net's other loads in the channel between two crossing SRAMs. The ECO stage
+  ran three more times on T37's route: sized up by name, the driver was legalized 16 to 18 um away
+  among the held cells of the densest bins (T37c2 BUFx16f: 57 slew misses; T37c3 BUFx12: 47). T37c4
+  gives the far load a buffer of its own (`ECO_BUDGET_BUFFERS`, `fcf0795`); its first run at 14
+  threads was killed when the router took 49 GB, and its run at 8 threads has no sign-off result
+  (`runs/port_mends.rst`). T37b's static drop (VSS 1.4001%) is mended by the grid (`5cf85c9`).
+* Flat timing on T37c (`make check-flat`) meets setup and hold in every mode and corner, with the
+  partitions' SRAM views derated by 10% as their own constraints do (func SS setup +1.9 ps, func FF
   hold +10.4 ps), but two of the re-rank's port budgets miss at SS: its output `bound_valid` uses
-  665.5 ps of 400 (488.1 at TT) and its input `result_ready` 447.2 ps of 400. The paths were not
-  traced on T37b. Listed in `signoff/pending`.
-* Placed density: 7 of 116 bins of T37's placement, which T37b keeps, are over 80% (worst 93.1%),
-  all in the top block beside the crossing SRAMs. Listed in `signoff/pending`.
-* The three names of `ECO_BUDGET_WIDE` in `flow/top/config.mk` belong to T37's route. A new route
-  needs new ones: the ECO stage stops on a name it does not find.
+  665.0 ps of 400 (487.7 at TT) and its input `result_ready` 448.8 ps of 400. Traced on T37b (665.5 and
+  447.2 ps): the top's hold repair put two hold buffers (185 ps) on `bound_valid`'s trunk ahead of
+  its 13 loads, and a 94 ps wire follows; `result_ready` comes through seven gates of the top's
+  crossing logic from a register clocked 66 ps after the re-rank's mean. Listed in
+  `signoff/pending`.
+* Placed density: 7 of 116 bins of T37's placement, which T37c keeps, are over 80% (worst 93.1%),
+  all in the top block beside the crossing SRAMs, where the slew miss above lies. Listed in
+  `signoff/pending`.
+* The names of `flow/top/t37_eco.mk` belong to T37's placement and route; a new route needs new
+  ones, and the ECO stage stops on a name it does not find. `flow/top/config.mk` names none.
 * The partitions' timing views give setup at a 200 ps input slew and carry that limit
   (`runs/view_budget.rst`); the partitions' own sign-off still times their inputs from a BUFx4 edge,
   and the top's hand-off model is still written at an ideal input edge.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
-  and `make top-check`. On T37b, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
-  flops) and `top-check` pass; `check-ir` fails on VSS (1.4001%, listed in `signoff/pending`).
-  `make handoff` has not run on the mended RTL.
+  and `make top-check`. On T37c, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
+  flops), `check-ir` and `top-check` pass.
 * `make ci` took 26 minutes in a clean clone on `3f25fb4` (14 of 14 passed), above the 20 minutes
   aimed at; it ran beside the top's sign-off run.
 * Release 1.0 (`doc/release.rst`, tag `v1.0`) holds the RTL before the mends.

@@ -620,7 +620,7 @@ same 19 nets and routed down to 10 violations in 8 passes, and in its ninth pass
 routed at 8 threads within the machine's 47 GB).
 
 T37c is drawn in ``pictures/top_routed_t37c.png`` (``make picture WIDTH=320``). Own scripts on T37c
-(from the main checkout at ``fcf0795``): ``make top-check`` passes (51.8%), ``check-insertion``
+(from the main checkout at ``3a40d53``, ``check-ir`` at ``6aa02c1``): ``make top-check`` passes (51.8%), ``check-insertion``
 (mean 480.4, maximum 572.3 ps against 595, estimates), ``check-vt`` (4.4%), ``check-scan`` (12 chains,
 27,571 scan flops) and ``check-ir`` on its sign-off run's output (1.18% VDD, 1.25% VSS) pass;
 ``check-flat`` meets setup and hold in every mode and corner (func SS +1.9 ps, func FF hold

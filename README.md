@@ -116,7 +116,7 @@ typical-only SRAM views are estimates.
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
   and `make top-check`. On T37c, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
   flops), `check-ir` and `top-check` pass. `make handoff` on T37c and the partitions R2d and R2
-  wrote every level's views and read all 30 back (`fcf0795`); T37c is not signed off.
+  wrote every level's views and read all 30 back (from `77d8dd3`); T37c is not signed off.
 * `make ci` runs its steps in two side-by-side phases since `f67d371`. In a clean clone of that
   commit with an empty HOME it passed 14 of 14 in 28.5 minutes (12.8 for the function checks, 15.7
   for the flows), above the 20 minutes aimed at, but beside T37c4's ECO stage at 8 threads and

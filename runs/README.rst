@@ -724,7 +724,8 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      -
      - ``port_mends.rst``
    * - top, T37c4: as T37c, ``_42038_/B`` buffered by name (``fcf0795``)
-     - ECO stage killed at 14 threads (out of memory); started again at 8 threads
+     - ECO stage's route: killed at 14 threads (out of memory), stopped at 8 threads in its ninth
+       pass (10 violations, 29.6 GB)
      -
      -
      -

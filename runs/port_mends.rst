@@ -616,8 +616,11 @@ that no threshold swap mends the pin: the driver's output slew is 75 ps and the 
 so the branch's wire makes the slew, and the SLVT flavors of the driver's own driver and of the far
 load left it at 322.1 and 322.9 ps. T37c4's ECO stage at 14 threads inserted the buffer, widened the
 same 19 nets and routed down to 10 violations in 8 passes, and in its ninth pass the router grew to
-49 GB and the kernel killed it (out of memory). It was started again at 8 threads (T37c2 had
-routed at 8 threads within the machine's 47 GB).
+49 GB and the kernel killed it (out of memory). Started again at 8 threads, its route repeated the
+same counts (15,665, 3,913, 3,283, 445, 94, 45, 17, 10, 10), and its ninth pass, on the stubborn
+tiles, had reached 29.6 GB and 30% after 12 minutes when it was stopped unfinished.
+T37c4 has no routed database and no sign-off result; the router's memory in that pass is
+the next thing to settle (T37c2 and T37c3 ended within 47 GB).
 
 T37c is drawn in ``pictures/top_routed_t37c.png`` (``make picture WIDTH=320``). Own scripts on T37c
 (from the main checkout at ``3a40d53``, ``check-ir`` at ``6aa02c1``): ``make top-check`` passes (51.8%), ``check-insertion``

@@ -93,9 +93,10 @@ typical-only SRAM views are estimates.
   15 um south of the net's other loads in the channel between two crossing SRAMs. The ECO stage
   ran three more times on T37's route: sized up by name, the driver was legalized 16 to 18 um away
   among the held cells of the densest bins (T37c2 BUFx16f: 57 slew misses; T37c3 BUFx12: 47). T37c4
-  gives the far load a buffer of its own (`ECO_BUDGET_BUFFERS`, `fcf0795`); its first run at 14
-  threads was killed when the router took 49 GB, and its run at 8 threads has no sign-off result
-  (`runs/port_mends.rst`). T37b's static drop (VSS 1.4001%) is mended by the grid (`5cf85c9`).
+  gives the far load a buffer of its own (`ECO_BUDGET_BUFFERS`, `fcf0795`); its route's ninth pass
+  on the stubborn tiles (10 violations left) took the router to 49 GB at 14 threads, where the
+  kernel killed it, and to 29.6 GB at 30% at 8 threads, where it was stopped unfinished, so T37c4
+  has no routed result (`runs/port_mends.rst`). T37b's static drop (VSS 1.4001%) is mended by the grid (`5cf85c9`).
 * Flat timing on T37c (`make check-flat`) meets setup and hold in every mode and corner, with the
   partitions' SRAM views derated by 10% as their own constraints do (func SS setup +1.9 ps, func FF
   hold +10.4 ps), but two of the re-rank's port budgets miss at SS: its output `bound_valid` uses

@@ -905,4 +905,7 @@ checkout at ``5cf85c9`` (``--record``). T37c2 ran the same way from ``6aa02c1`` 
 ran the chain of ``5cf85c9`` from the floorplan at 8 threads in a worktree of its own and was
 stopped in its ECO stage; T37b's and T37c2's databases were kept aside. T37c3 and T37c4 ran like
 T37c2 from ``3a40d53`` and ``fcf0795`` at 14 threads, T37c4 again at 8. T37c is drawn in
-``pictures/top_routed_t37c.png``.
+``pictures/top_routed_t37c.png``, T37c2 and T37c3 (not used) in ``pictures/top_routed_t37c2.png``
+and ``top_routed_t37c3.png``, and T38's placement and six-pass detailed route (112 violations left)
+in ``pictures/top_place_t38.png`` and ``top_route_t38.png`` (``make picture WIDTH=320``). T37c4 has
+no database to draw.

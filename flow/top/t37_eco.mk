@@ -33,6 +33,10 @@ export ECO_BUDGET_WIDE = place7331 place7303 wire11710
 # far load and its branch off the net (T37c4).
 export ECO_BUDGET_BUFFERS = _42038_/B BUFx2_ASAP7_75t_L 240.5 300.5
 
+# T37c, the layout of record, ran with this file as it stood at 5cf85c9:
+# the names above and the grid script below, without a sized or buffered
+# driver. T37c2 (6aa02c1) and T37c3 (3a40d53) added ECO_BUDGET_SIZES.
+
 # Supply grid drawn again
 #
 # T37's route was drawn on the grid before the row-end straps reached the

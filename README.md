@@ -31,9 +31,10 @@ commit `a01a97d`, and T36 on T35's route with the named crossings of `flow/top/t
 wire edits of `flow/top/t36_route_edits.tcl`, which run at commit `1a1c6e3` (where they stood in
 `flow/top/config.mk` and `flow/top/route_edits.tcl`). T37c is T37's detailed route (the committed
 flow's stages from synthesis at `dbe5c92`, 8 threads) with the ECO stage and the steps after it run
-from `5cf85c9` at 7 threads with the settings of `flow/top/t37_eco.mk` (`DESIGN_CONFIG_top`): T37b's
-three named crossings and `ECO_GRID_SCRIPT`, which draws the present grid again before the ECO
-stage's detailed route. The committed chain from the floorplan (`make top-layout`) now draws that
+from `5cf85c9` at 7 threads with the settings of `flow/top/t37_eco.mk` as it stood there
+(`DESIGN_CONFIG_top`): T37b's three named crossings and `ECO_GRID_SCRIPT`, which draws the present
+grid again before the ECO stage's detailed route. The file now also buffers the far load of
+T37c's slew miss (T37c4), so at this commit it gives T37c4, not T37c. The committed chain from the floorplan (`make top-layout`) now draws that
 grid in its grid stage; run so (T38), it placed every cell where T37 had, and it was stopped in its
 ECO stage, so it has no routed result. No clean rebuild of all three levels from an empty folder has
 been run since the release (`runs/port_mends.rst`).

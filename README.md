@@ -119,11 +119,10 @@ typical-only SRAM views are estimates.
   and `make top-check`. On T37c, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
   flops), `check-ir` and `top-check` pass. `make handoff` on T37c and the partitions R2d and R2
   wrote every level's views and read all 30 back (from `77d8dd3`); T37c is not signed off.
-* `make ci` runs its steps in two side-by-side phases since `f67d371`. In a clean clone of that
-  commit with an empty HOME it passed 14 of 14 in 28.5 minutes (12.8 for the function checks, 15.7
-  for the flows), above the 20 minutes aimed at, but beside T37c4's ECO stage at 8 threads and
-  `make handoff`; it has not been timed on an idle machine. On `3f25fb4`, one step after another,
-  it took 26 minutes beside the top's sign-off run.
+* `make ci` runs its steps in two side-by-side phases since `f67d371`. In a clean clone of
+  `929838d` with an empty HOME, on an otherwise idle machine, `.ci/run` passed 14 of 14 in 1,117 s
+  (18.6 minutes: 9.1 for the function checks, 9.5 for the flows), within the 20 minutes aimed at.
+  Beside an 8-thread ECO run and `make handoff`, on `f67d371`, it took 28.5 minutes.
 * Release 1.0 (`doc/release.rst`, tag `v1.0`) holds the RTL before the mends.
 
 ## Choices made from the first results

@@ -43,3 +43,37 @@ if {[info exists ::env(LAYER_RC)]} {
 if {[info exists ::env(SIGNAL_RC_LAYER)]} {
     set_wire_rc -signal -layer $::env(SIGNAL_RC_LAYER)
 }
+
+# Hold the paths into a partition's inputs to its port budget
+#
+# PORT_BUDGET_LIMITS lists instances with a limit in ps. A partition's view
+# times each input against the partition's own inner path, so the stages see
+# only the slack that the partition leaves behind the pin, not its budget.
+# Every path to the driver of a net into a data input of the instance (all
+# inputs but clk_core and scan_*) is held to the limit from the launching
+# register's clock pin. The driver's output is the endpoint, because at the
+# partition's pin the view's setup value would be taken off the limit. The
+# level's constraints, which sign-off reads, do not have these limits; make
+# check-flat judges the budgets.
+if {[info exists ::env(PORT_BUDGET_LIMITS)] && $::env(PORT_BUDGET_LIMITS) ne ""} {
+    foreach {instance limit} $::env(PORT_BUDGET_LIMITS) {
+        if {![string is double -strict $limit] || $limit <= 0} {
+            error "open: PORT_BUDGET_LIMITS gives $instance the limit '$limit'"
+        }
+        set drivers {}
+        foreach pin [get_pins -quiet $instance/*] {
+            set port [get_property $pin lib_pin_name]
+            if {[get_property $pin direction] ne "input" || $port eq "clk_core" || [string match scan_* $port]} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+                lappend drivers $driver
+            }
+        }
+        if {[llength $drivers] == 0} {
+            error "open: PORT_BUDGET_LIMITS names $instance, which has no driven data input"
+        }
+        set_max_delay -ignore_clock_latency -to $drivers $limit
+        puts "open: [llength $drivers] drivers of $instance's data inputs held to $limit ps"
+    }
+}

@@ -84,6 +84,20 @@ export SCAN_CHAIN_LOOPS = 10
 # Clock tree and repair
 export HOLD_MARGIN = 15
 
+# Re-rank input budget in the top's own timing
+#
+# The re-rank's constraints let its inputs arrive up to 400 ps after the mean
+# clock of its registers (make check-flat). Its views time result_ready
+# against its inner path, which leaves 114 ps more, so on T37 the placer put
+# the stream output's write pointer, its Gray compare and the gates behind
+# them 50 um from the pin, in the stream-input SRAMs' strip, and the port
+# used 448.8 ps at SS. Every path into a re-rank data input is held to 320 ps
+# from the launching register's clock pin (flow/common/open.tcl): the top
+# block's registers are clocked up to 66 ps after the re-rank's mean, and the
+# re-rank's own wire to the first cell adds about 5 ps. On T37's clock tree
+# stage only result_ready's path was over 241 ps.
+export PORT_BUDGET_LIMITS = u_rerank 320
+
 # Clock root cells that the timing ECO stands beside the PLL output, in
 # order: the test clock mux, the start gate and the free-running root
 export ECO_CLOCK_ROOT_PIN = u_pll/clk_out

@@ -250,17 +250,23 @@ puts [format "floorplan: PLL at %.3f %.3f, keep-out %s" $pll_x $pll_y $keepout]
 
 # Place the crossing SRAMs under their pins
 #
-# Each pair faces a logic strip of 10 um: the west SRAM is mirrored (pins
-# east), the east one is not (pins west). The stream-input pair lies under
-# the s_axis pins at the west end of the top block, the two read-data pairs
-# under m_axi_rdata at the east end. Word 0 holds the lowest data bits and
-# is the westmost, as the pins are.
+# Each pair faces a logic strip: the west SRAM is mirrored (pins east), the
+# east one is not (pins west). The stream-input pair lies under the s_axis
+# pins at the west end of the top block, the two read-data pairs under
+# m_axi_rdata at the east end. Word 0 holds the lowest data bits and is the
+# westmost, as the pins are.
+#
+# The stream-input strip is 10 um. The read-data strips are 11.88 um (22
+# sites): at 10 um, 6 um of rows between the halos, the logic of two
+# 128x64 SRAMs' pins filled the 10 um bins of the strip between words 0 and
+# 1 to 93.1% and 87.3% on T37's placement (make check-density).
 set halo 2.0
-set strip 10.0
+set stream_strip 10.0
+set read_strip 11.88
 set site_width 0.054
 set ram_top [expr {$die_height - 8.0}]
-proc place_pair {west_inst east_inst west_x} {
-    global strip ram_top row_height site_width
+proc place_pair {west_inst east_inst west_x strip} {
+    global ram_top row_height site_width
     set width [microns [[$west_inst getMaster] getWidth]]
     set height [microns [[$west_inst getMaster] getHeight]]
     set y [expr {$row_height * floor(($ram_top - $height) / $row_height)}]
@@ -270,12 +276,12 @@ proc place_pair {west_inst east_inst west_x} {
     place_macro -macro_name [$east_inst getName] -location [list $east_x $y] -orientation R0
     return [expr {$east_x + $width}]
 }
-place_pair [dict get $stream_rams 0] [dict get $stream_rams 1] [expr {$column_west + $halo}]
+place_pair [dict get $stream_rams 0] [dict get $stream_rams 1] [expr {$column_west + $halo}] $stream_strip
 set read_width [microns [[[dict get $read_rams 0] getMaster] getWidth]]
-set read_pair_width [expr {2 * $read_width + $strip}]
+set read_pair_width [expr {2 * $read_width + $read_strip}]
 set read_west [expr {$column_east - $halo - 2 * $read_pair_width - $halo}]
-set read_middle [place_pair [dict get $read_rams 0] [dict get $read_rams 1] $read_west]
-place_pair [dict get $read_rams 2] [dict get $read_rams 3] [expr {$read_middle + $halo}]
+set read_middle [place_pair [dict get $read_rams 0] [dict get $read_rams 1] $read_west $read_strip]
+place_pair [dict get $read_rams 2] [dict get $read_rams 3] [expr {$read_middle + $halo}] $read_strip
 
 # Keep the ring free of cells
 #

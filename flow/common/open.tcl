@@ -52,9 +52,14 @@ if {[info exists ::env(SIGNAL_RC_LAYER)]} {
 # Every path to the driver of a net into a data input of the instance (all
 # inputs but clk_core and scan_*) is held to the limit from the launching
 # register's clock pin. The driver's output is the endpoint, because at the
-# partition's pin the view's setup value would be taken off the limit. The
-# level's constraints, which sign-off reads, do not have these limits; make
-# check-flat judges the budgets.
+# partition's pin the view's setup value would be taken off the limit.
+# -probe keeps the paths through the driver timed to their own endpoints:
+# without it they ended at the driver, and on T39 the flow no longer timed
+# the reset from the top's register through the re-rank's rst_n driver to
+# slices 1 and 3, whose pins sign-off then read 8.5 ps short of setup. The
+# tool warns (STA-1551) that such a pin is not a valid endpoint, and times
+# it as one. The level's constraints, which sign-off reads, do not have
+# these limits; make check-flat judges the budgets.
 if {[info exists ::env(PORT_BUDGET_LIMITS)] && $::env(PORT_BUDGET_LIMITS) ne ""} {
     foreach {instance limit} $::env(PORT_BUDGET_LIMITS) {
         if {![string is double -strict $limit] || $limit <= 0} {
@@ -73,7 +78,7 @@ if {[info exists ::env(PORT_BUDGET_LIMITS)] && $::env(PORT_BUDGET_LIMITS) ne ""}
         if {[llength $drivers] == 0} {
             error "open: PORT_BUDGET_LIMITS names $instance, which has no driven data input"
         }
-        set_max_delay -ignore_clock_latency -to $drivers $limit
+        set_max_delay -probe -ignore_clock_latency -to $drivers $limit
         puts "open: [llength $drivers] drivers of $instance's data inputs held to $limit ps"
     }
 }

@@ -84,19 +84,25 @@ export SCAN_CHAIN_LOOPS = 10
 # Clock tree and repair
 export HOLD_MARGIN = 15
 
-# Re-rank input budget in the top's own timing
+# Partition input budgets in the top's own timing
 #
-# The re-rank's constraints let its inputs arrive up to 400 ps after the mean
-# clock of its registers (make check-flat). Its views time result_ready
-# against its inner path, which leaves 114 ps more, so on T37 the placer put
-# the stream output's write pointer, its Gray compare and the gates behind
-# them 50 um from the pin, in the stream-input SRAMs' strip, and the port
-# used 448.8 ps at SS. Every path into a re-rank data input is held to 320 ps
-# from the launching register's clock pin (flow/common/open.tcl): the top
-# block's registers are clocked up to 66 ps after the re-rank's mean, and the
-# re-rank's own wire to the first cell adds about 5 ps. On T37's clock tree
-# stage only result_ready's path was over 241 ps.
-export PORT_BUDGET_LIMITS = u_rerank 320
+# The partitions' constraints let their inputs arrive up to their budgets
+# after the mean clock of their registers, 400 ps for the re-rank and 500 ps
+# for a slice (make check-flat). Their views time each input against its
+# inner path, which on the re-rank's result_ready leaves 114 ps more, so on
+# T37 the placer put the stream output's write pointer, its Gray compare and
+# the gates behind them 50 um from the pin, in the stream-input SRAMs'
+# strip, and the port used 448.8 ps at SS. Every path into a partition data
+# input is held to a limit from the launching register's clock pin
+# (flow/common/open.tcl): the budget, less the time by which the top block's
+# registers are clocked after the partition's mean (up to 66 ps for the
+# re-rank; about 100 ps for slices 1 and 3, whose clock leaves the south
+# root, and none for slices 0 and 2), and less 20 to 40 ps of wire between
+# the driver and the partition's first cell. On T37's clock tree stage only
+# result_ready's path was over 241 ps of the re-rank's 320. Slices 1 and 3's
+# rst_n used 595.3 and 545.4 ps of their 500 ps on T39, where the stages did
+# not time it (see open.tcl).
+export PORT_BUDGET_LIMITS = u_rerank 320 u_slice0 460 u_slice1 380 u_slice2 460 u_slice3 380
 
 # Clock root cells that the timing ECO stands beside the PLL output, in
 # order: the test clock mux, the start gate and the free-running root

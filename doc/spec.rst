@@ -609,20 +609,32 @@ three M5 tracks apart, so that they spread over about 81 um of the edge. With th
 8.64 um below the edge and the ports two tracks apart, up to 52 ports on 5 um of edge turned west
 above the SRAM and the detailed router did not settle there (``runs/partition_routing.rst``).
 
-In the top block the crossing SRAMs sit in facing pairs under the north-edge pins they serve, with
-a 10 um logic strip between the two SRAMs of a pair. The stream-input pair is at the west end
-under the ``s_axis`` pins, and the two read-data pairs are at the east end under
-``m_axi_rdata``. The hub registers of each slice are placed by script next to their slice pins,
-2.5 cell widths apart, and the clock root is fixed over the PLL's ``clk_out`` pin. The south pair
-bank is placed by script in the PLL region, alternate registers between each south hub and the
+In the top block the crossing SRAMs sit in facing pairs under the north-edge pins they serve, with a
+logic strip between the two SRAMs of a pair: 10 um for the stream-input pair and 11.88 um (22 sites)
+for each read-data pair. With 10 um strips, which leave 6 um of rows between the halos, the logic
+behind the pins of two 128x64 SRAMs filled the strip's 10 um bins to 93.1% (T37). The stream-input
+pair is at the west end under the ``s_axis`` pins, and the two read-data pairs are at the east end
+under ``m_axi_rdata``. The hub registers of each slice are placed by script next to their slice
+pins, 2.5 cell widths apart, and the clock root is fixed over the PLL's ``clk_out`` pin. The south
+pair bank is placed by script in the PLL region, alternate registers between each south hub and the
 ring. The north pair bank and the core controller are not fenced. They are placed at a target
 density of 0.6 over the top block and the channels, while blockages keep the PLL region free during
-global placement (``flow/top/fences.tcl``). Placed freely, the core's bound table, candidate
-buffers and parity logic had followed the south hubs into the PLL region, and paths from the top
-block crossed the re-rank twice in one cycle, over wire where no buffer can stand (T16, setup
--105.2 ps). With the region kept free, only register to register paths cross the re-rank. The
-blockages are removed after global placement, and a gate whose pins all lie south of the re-rank
-is brought back there (``fence_settle``).
+global placement (``flow/top/fences.tcl``). Placed freely, the core's bound table, candidate buffers
+and parity logic had followed the south hubs into the PLL region, and paths from the top block
+crossed the re-rank twice in one cycle, over wire where no buffer can stand (T16, setup -105.2 ps).
+With the region kept free, only register to register paths cross the re-rank. The blockages are
+removed after global placement, and a gate whose pins all lie south of the re-rank is brought back
+there (``fence_settle``).
+
+The top's stages hold every path into a data input of the re-rank to 320 ps from the launching
+register's clock pin (``PORT_BUDGET_LIMITS`` in ``flow/top/config.mk``, applied in
+``flow/common/open.tcl``). The re-rank's views time each input against its own inner path, which on
+``result_ready`` leaves the top 114 ps more than the re-rank's input budget of 400 ps. Without the
+limit the placer put the stream output's write pointer and its Gray compare 50 um from the pin, in
+the stream-input SRAMs' strip, and the port used 448.8 ps of its budget at SS (T37c, ``make
+check-flat``). The 80 ps between the limit and the budget cover the top block's registers, clocked
+up to 66 ps after the re-rank's mean, and the re-rank's wire from its pin to its first cell.
+Sign-off reads the top's constraints without the limit.
 
 Each register of the south pair bank drives a pin of slice 1 and one of slice 3, on opposite sides
 of the ring. Its branch to the far slice runs through the band between the ring and the re-rank,

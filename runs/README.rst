@@ -733,6 +733,36 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      -
      -
      - ``port_mends.rst``
+   * - top, T39: chain from the floorplan, read-data strips of 11.88 um, re-rank inputs held to
+       320 ps (``e4923e1``)
+     - whole sign-off run stopped in its deck check (``slack`` failed: ``u_slice1/rst_n``
+       -8.5 ps)
+     - -8.5
+     -
+     - +12.1 (ECO stage's estimate)
+     - 3
+     - 0 (router)
+     - 4,873
+     - ``port_mends.rst``
+   * - top, T39b: T39's route, ECO with the limits kept timed through their drivers and the
+       slices' inputs limited (``a761979``)
+     - whole sign-off run (SIGNOFF PASS, 29 passed)
+     - +9.1
+     - 0
+     - +12.8
+     - 3
+     - 0 (router), deck passes
+     - 4,873
+     - ``port_mends.rst``
+   * - top, T40: chain of ``a761979`` from the floorplan
+     - ECO stage's route, stopped in its ninth pass (22 violations)
+     - -13.6 (global route)
+     -
+     - +12.6 (global route)
+     - 6
+     - 11 (detailed route)
+     -
+     - ``port_mends.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.
@@ -909,3 +939,11 @@ T37c2 from ``3a40d53`` and ``fcf0795`` at 14 threads, T37c4 again at 8. T37c is 
 and ``top_routed_t37c3.png``, and T38's placement and six-pass detailed route (112 violations left)
 in ``pictures/top_place_t38.png`` and ``top_route_t38.png`` (``make picture WIDTH=320``). T37c4 has
 no database to draw.
+
+T39 ran the chain of ``e4923e1`` from the floorplan at 8 threads in a worktree with a build folder of
+its own, and its whole sign-off run (stopped in its deck check) from the main checkout at
+``e4923e1``. T39b ran its ECO stage and finishing from a worktree of ``a761979`` at 7 threads on a
+copy of T39's build folder, and its whole sign-off run (``-j 10 --record``), its own scripts and
+``make handoff`` from that worktree; T40 ran the chain of ``a761979`` from the floorplan at 7
+threads in a worktree of its own. T39 and T39b are drawn in ``pictures/top_routed_t39.png`` and
+``top_routed_t39b.png`` (``make picture WIDTH=320``); T40 has no routed database to draw.

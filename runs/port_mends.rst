@@ -637,3 +637,158 @@ T38's stages up to the detailed route ran to the end (detailed route 16,450, 4,1
 stage widens only a net whose driver is a BUFx16f or an INVx13; the cause on T38's route was not
 traced); its second, with no name, was stopped in its detailed route to free the threads for T37c2.
 No T38 database is used.
+
+Top T39
+-------
+
+T37's placement was denser beside the crossing SRAMs than T36's, and its ``result_ready`` missed
+the re-rank's input budget, which T36 had met (``make check-density`` on T37's placement: 7 of 116
+bins over 80%, the worst 93.1%; T36: 7, 86.2%; ``make check-flat`` on T37c: 448.8 ps of 400 at
+SS; T36: 385.8). Both causes were found by reading T37's placement:
+
+* The dense bins lie in the strip between read-data words 0 and 1, and in the one between words 2
+  and 3. Each strip was 10 um wide, 6 um of rows between the two SRAMs' halos, and it holds the
+  logic behind the pins of two 128x64 SRAMs, which face it. ``e4923e1`` gives the read-data pairs
+  strips of 11.88 um (22 sites); the stream-input pair keeps 10 um (``flow/top/floorplan.tcl``).
+* ``result_ready`` comes from the stream output's write pointer (``write_gray``) through its Gray
+  compare against the synchronized read pointer and five more gates. On T37 those registers and the
+  compare stood at (189, 278) um, in the stream-input SRAMs' strip, 50 um from the re-rank's pin at
+  (235, 230); on T36 at (195, 262). The re-rank's view times the input against its own inner path:
+  in a throw-away session on T37's clock tree database the view's required time at the pin was
+  932.8 ps, against about 819 ps from the budget (the re-rank's mean clock, about 200 ps inside its
+  pin, plus 400 ps), so the placer and the repairs saw 114 ps that the budget does not give.
+  ``e4923e1`` holds every path to a driver of a net into a re-rank data input to 320 ps from the
+  launching register's clock pin in the top's stages (``PORT_BUDGET_LIMITS``,
+  ``flow/common/open.tcl``, ``set_max_delay -ignore_clock_latency``); at the partition's pin the
+  view's setup value (215 ps there) would have been taken off the limit, so the driver's output is
+  the endpoint. On T37's clock tree database only ``result_ready``'s path was over 241 ps (390.1).
+
+T39 ran the chain of ``e4923e1`` from the floorplan (``make top-layout LEVEL_THREADS_top=8`` in a
+worktree with a build folder of its own, on slice R2d's and re-rank R2's layouts), in 1 hour 43
+minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T37
+     - T39
+   * - placed density (``make check-density``)
+     - 7 of 116 bins over 80%, worst 93.1%
+     - 1 of 108 bins over 80%, worst 86.0% (x 270 to 280, y 290 to 300 um, 26% of it placeable)
+   * - stream output's ``write_gray`` registers, placed (um)
+     - (189, 277)
+     - (206, 268)
+   * - placement stage's worst setup (ideal clocks, ps)
+     - +17.2
+     - +2.0 (``result_ready``'s limit; -60.9 before the stage's repair)
+   * - global route overflow / setup / hold (ps)
+     - 12 / -8.2 / +15.0
+     - 3 / -4.1 / +15.1
+   * - detailed route, passes 0 to 6
+     - 14,806 ... 10, 10
+     - 14,104, 2,618, 2,201, 127, 18, 14, 14 (19 minutes)
+   * - ECO stage, before (slow setup / fast hold, ps; slew misses)
+     - -37.6 / +11.7; 156
+     - +15.7 / +3.9; 27
+   * - ECO route
+     -
+     - 14,138, 2,642, 2,391, 169, 28, 18, 16, 16, then 2 for 15 passes, 0 at the 24th (59 minutes,
+       30.6 GB at its peak, 8 threads)
+   * - ECO stage, after (slow setup / fast hold, ps; slew misses)
+     -
+     - +15.0 / +12.1; 0
+
+Own scripts on T39 (main checkout at ``e4923e1``): ``make top-check`` passes (51.8%),
+``check-insertion`` (mean 480.5, maximum 565.7 ps against 595, estimates), ``check-vt`` (4.3%) and
+``check-scan`` (12 chains, 27,571 scan flops) pass. ``check-flat`` meets setup and hold in every
+mode and corner (func SS +4.9 ps, func FF hold +10.7 ps). ``result_ready`` uses 356.8 ps of 400 at
+SS and ``bound_valid`` 577.5 ps (423.5 at TT), but slices 1 and 3 now miss on ``rst_n``: 595.3 and
+545.4 ps of 500 at SS (T37c: 484.5 and 478.0).
+
+T39's whole sign-off run (``-j 12 --record``, from the main checkout at ``e4923e1``) was stopped in
+its deck check, after 27 checks, once ``slack`` had failed: ``setup/func/SS: -0.008544 ns,
+u_clocking.rst_n$_DFF_PN0_/QN to u_slice1/rst_n``. Placement, size, design, structure, equiv,
+parasitics, grid, electrical (no slew over), corners, crossings, bench, gatesim, clocks,
+exceptions, constrained, sdc, power, coverage, macros, ir, mutants, routing, lvs and rtl passed;
+``make check-ir`` on its output read 1.18% on VDD, 1.20% on VSS, 0.62% on VDDA and 0.27% on VSSA
+(estimates). The run wrote no rows (it was stopped before the record).
+
+The cause of the ``rst_n`` miss is the limit itself. A ``set_max_delay -to`` an inner pin ends
+every path through that pin there, and the driver of the re-rank's ``rst_n`` also feeds the reset
+of the four slices, so the stages no longer timed the top's reset register to slices 1 and 3 at
+all, and the ECO stage's repair left a long branch: the one buffer south of the re-rank that
+feeds both south slices stood at x 256 um, 83 um east of slice 1's pin. ``a761979`` sets the limits
+with ``-probe``, which keeps the paths through the drivers timed to their own endpoints; a
+throw-away session on T39's final database with ``-probe`` read ``u_slice1/rst_n`` at -171.8 ps on
+placement estimates. It also gives the slices limits: 460 ps for slices 0 and 2, and 380 ps for
+slices 1 and 3, whose clock leaves the south root about 100 ps before the top block's registers.
+
+T39b ran the ECO stage and the steps after it on T39's detailed route from ``a761979`` at 7
+threads, in a copy of T39's build folder (a worktree of ``a761979``, ``make -o`` on
+``2_1_floorplan.odb``, ``2_4_pdn.odb``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and
+``5_2_route.odb``), beside T40 and a CI run. Its settings are those of ``flow/top/config.mk``;
+it names no cell or wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T39 (``e4923e1``)
+     - T39b (``a761979``)
+   * - ECO stage, before (slow setup / fast hold, ps)
+     - +15.7 / +3.9
+     - -79.4 / +3.9 (slice 1's ``rst_n`` driver over its limit of 380 ps)
+   * - ECO stage's repair
+     - 88 cells added, 304 resized
+     - 98 cells added, 307 resized (setup repair: 9 buffers, 13 resized, 1 clone)
+   * - ECO route
+     - 24 passes to 0 (59 minutes)
+     - 14,265, 2,702, 2,265, 163, 27, 18, 18, 7 ... 6, 0 after 21 passes (1 hour 53 minutes,
+       29.5 GB at its peak)
+   * - ECO stage, after (slow setup / fast hold, ps; slew misses)
+     - +15.0 / +12.1; 0
+     - +9.1 / +12.8; 0
+
+T39b's first whole sign-off run (``signoff run signoff/flurries_top.toml -j 10 --record`` from the
+worktree of ``a761979``) passed 28 checks and failed ``levels`` alone: "flurries_slice: no run of
+its own has judged this GDS", and the same for the re-rank, because the worktree's build folder held
+no sign-off runs of the partitions. With the partitions' sign-off folders of the main build (R2d's
+and R2's runs, on the same GDS and RTL) linked into it, the whole run was repeated with ``-j 14
+--record``::
+
+    PASS  drc          3 of 3 items passed, 1874 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS flurries_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +9.1 ps and hold +12.8 ps in every mode and corner (the run's figures ``setup_slack_ns`` and
+``hold_slack_ns``); no pin over its slew limit; static drop 1.18% on VDD (at a read-data SRAM),
+1.20% on VSS, 0.62% on VDDA and 0.27% on VSSA, read by ``make check-ir`` on the run's output
+(estimates, typical-only SRAM views; the first run, which had no partition runs beside it, read
+1.17% and 1.13%); the deck on 286 of the die's 1,426 windows, LVS, routing,
+equivalence, the comparison with the RTL, gate-level simulation, the bench, coverage, mutants,
+crossings and clocks pass. The run wrote the top's rows of ``signoff.csv``.
+
+Own scripts on T39b (from its worktree at ``a761979``): ``make top-check`` passes (51.8%),
+``check-insertion`` (mean 480.4, maximum 566.6 ps against 595, estimates), ``check-vt`` (4.3%),
+``check-scan`` (12 chains, 27,571 scan flops) and ``check-ir`` pass. ``check-flat`` meets setup and
+hold in every mode and corner (func SS +8.4 ps, func FF hold +12.0 ps) and every port budget but
+``bound_valid`` (578.7 ps of 400 at SS, 419.1 at TT): ``result_ready`` uses 362.5 ps, slices 1 and
+3's ``rst_n`` 428.4 and 430.6 ps of 500. ``check-density`` reads T39's placement, which T39b keeps
+(1 of 108 bins over 80%, 86.0%). Both misses are in ``signoff/pending``. ``make handoff`` on T39b,
+R2d and R2 wrote every level's views and read all 30 back. T39b is drawn in
+``pictures/top_routed_t39b.png``, T39 in ``pictures/top_routed_t39.png`` (``make picture
+WIDTH=320``).
+
+T40 ran the committed chain of ``a761979`` from the floorplan at 7 threads, at a lower priority
+beside T39b, to see what ``make top-layout`` gives with the limits of that commit in every stage.
+Its placement put 2 of 108 bins over 80% (85.5% and 80.4%), with a worst setup of +4.3 ps; the clock
+tree stage read -6.3 / +14.3 ps, global route an overflow of 6 and -13.6 / +12.6 ps
+(``scan_out[4]``, the scan output of slice 2 that crosses the die), and the detailed route ended at
+11 violations after its six passes (14,218, 2,726, 2,306, 140, 15, 11, 11). Its ECO stage began at
+-34.8 / +10.2 ps with 44 slew misses, and its setup repair ended with ``scan_out[4]`` as its worst
+endpoint (-27.4 ps in the repair's table; the repair runs to a 25 ps margin). Its ECO route was
+still in its ninth pass (22 violations after the eighth, 26.5 GB) when it was paused to keep memory
+for T39b's sign-off, and it has no routed result; T40 was not signed off.
+

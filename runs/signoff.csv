@@ -35,16 +35,16 @@ flurries_top,bench_reload_cycles,1088
 flurries_top,bench_rerank_cycles,32
 flurries_top,bench_scan_candidates,32
 flurries_top,bench_scan_cycles,4096
-flurries_top,cell_area_um2,4797.13
+flurries_top,cell_area_um2,4798.41
 flurries_top,core_area_um2,139835
 flurries_top,die_area_um2,139835
 flurries_top,excepted_endpoints,6717
 flurries_top,exceptions,18
-flurries_top,hold_slack_ns,0.009679
+flurries_top,hold_slack_ns,0.012761
 flurries_top,max_delays_ns,0.9375
 flurries_top,period_ns,1
-flurries_top,power_mw,353.064
-flurries_top,setup_slack_ns,0.004737
+flurries_top,power_mw,352.638
+flurries_top,setup_slack_ns,0.009059
 flurries_top,synth_cells,25654
 flurries_top,timed_endpoints,35145
-flurries_top,wire_length_um,434716
+flurries_top,wire_length_um,413654

@@ -626,15 +626,18 @@ With the region kept free, only register to register paths cross the re-rank. Th
 removed after global placement, and a gate whose pins all lie south of the re-rank is brought back
 there (``fence_settle``).
 
-The top's stages hold every path into a data input of the re-rank to 320 ps from the launching
-register's clock pin (``PORT_BUDGET_LIMITS`` in ``flow/top/config.mk``, applied in
-``flow/common/open.tcl``). The re-rank's views time each input against its own inner path, which on
-``result_ready`` leaves the top 114 ps more than the re-rank's input budget of 400 ps. Without the
-limit the placer put the stream output's write pointer and its Gray compare 50 um from the pin, in
-the stream-input SRAMs' strip, and the port used 448.8 ps of its budget at SS (T37c, ``make
-check-flat``). The 80 ps between the limit and the budget cover the top block's registers, clocked
-up to 66 ps after the re-rank's mean, and the re-rank's wire from its pin to its first cell.
-Sign-off reads the top's constraints without the limit.
+The top's stages hold every path into a data input of a partition to a limit from the launching
+register's clock pin: 320 ps for the re-rank, 460 ps for slices 0 and 2 and 380 ps for slices 1 and
+3, whose clock leaves the south root about 100 ps before the top block's registers
+(``PORT_BUDGET_LIMITS`` in ``flow/top/config.mk``, applied in ``flow/common/open.tcl`` with
+``-probe``, so that the paths through a limited driver stay timed to their own endpoints). The
+re-rank's views time each input against its own inner path, which on ``result_ready`` leaves the top
+114 ps more than the re-rank's input budget of 400 ps. Without the limit the placer put the stream
+output's write pointer and its Gray compare 50 um from the pin, in the stream-input SRAMs' strip,
+and the port used 448.8 ps of its budget at SS (T37c, ``make check-flat``). For the re-rank, the 80
+ps between the limit and the budget cover the top block's registers, clocked up to 66 ps after the
+re-rank's mean, and the re-rank's wire from its pin to its first cell. Sign-off reads the top's
+constraints without the limit.
 
 Each register of the south pair bank drives a pin of slice 1 and one of slice 3, on opposite sides
 of the ring. Its branch to the far slice runs through the band between the ring and the re-rank,

@@ -946,4 +946,5 @@ its own, and its whole sign-off run (stopped in its deck check) from the main ch
 copy of T39's build folder, and its whole sign-off run (``-j 10 --record``), its own scripts and
 ``make handoff`` from that worktree; T40 ran the chain of ``a761979`` from the floorplan at 7
 threads in a worktree of its own. T39 and T39b are drawn in ``pictures/top_routed_t39.png`` and
-``top_routed_t39b.png`` (``make picture WIDTH=320``); T40 has no routed database to draw.
+``top_routed_t39b.png`` (``make picture WIDTH=320``); T40's six-pass detailed route, before its unfinished ECO stage, is in
+``pictures/top_route_t40.png``.

@@ -790,5 +790,6 @@ tree stage read -6.3 / +14.3 ps, global route an overflow of 6 and -13.6 / +12.6
 -34.8 / +10.2 ps with 44 slew misses, and its setup repair ended with ``scan_out[4]`` as its worst
 endpoint (-27.4 ps in the repair's table; the repair runs to a 25 ps margin). Its ECO route was
 still in its ninth pass (22 violations after the eighth, 26.5 GB) when it was paused to keep memory
-for T39b's sign-off, and it has no routed result; T40 was not signed off.
+for T39b's sign-off, and it has no routed result; T40 was not signed off. Its detailed route (before
+the ECO stage) is drawn in ``pictures/top_route_t40.png``.
 

@@ -122,11 +122,11 @@ typical-only SRAM views are estimates.
   and `make top-check`. On T39b, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
   flops), `check-ir` and `top-check` pass. `make handoff` on T39b and the partitions R2d and R2
   wrote every level's views and read all 30 back (from `a761979`).
-* `make ci` runs its steps in two side-by-side phases. In a clean clone of `a761979` with an empty
-  HOME, `.ci/run` passed 14 of 14 in 40 minutes at the lowest priority beside two 7-thread layout
-  runs; in a clean clone of `929838d` on an otherwise idle machine it took 18.6 minutes (9.1 for the
-  function checks, 9.5 for the flows), within the 20 minutes aimed at. The commits after `a761979`
-  change README, records, pictures, `doc/spec.rst` and `signoff/pending`, which CI does not read.
+* `make ci` runs its steps in two side-by-side phases. In a clean clone of `d9f7e1b` with an empty
+  HOME, on an otherwise idle machine, `.ci/run` passed 14 of 14 in about 14 minutes, within the 20
+  minutes aimed at (on `a761979`, at the lowest priority beside two 7-thread layout runs, it took 40
+  minutes). The commit after `d9f7e1b` changes `doc/spec.rst`, records and a picture, which CI does
+  not read.
 * Release 1.0 (`doc/release.rst`, tag `v1.0`) holds the RTL before the mends.
 
 ## Choices made from the first results

@@ -55,14 +55,20 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-proc blocked {shapes name x1 y1 x2 y2 gap} {
+# A supply shape keeps at least the layer's spacing for its width: next to
+# an M5 strap of 0.12 um the rule asks 72 nm, three times the layer's least
+# spacing (the LEF's spacing table).
+proc blocked {layer shapes name x1 y1 x2 y2 gap} {
     global supply_gap wanted_gap
     foreach shape $shapes {
         lassign $shape a1 b1 a2 b2 owner reach
-        if {$owner eq "supply" && $supply_gap < $wanted_gap} {
-            lassign $reach a1 b1 a2 b2
+        set clearance $gap
+        if {$owner eq "supply"} {
+            set clearance [expr {max($gap, $supply_gap, [$layer getSpacing [expr {min($a2 - $a1, $b2 - $b1)}] 0])}]
+            if {$supply_gap < $wanted_gap} {
+                lassign $reach a1 b1 a2 b2
+            }
         }
-        set clearance [expr {$owner eq "supply" ? max($gap, $supply_gap) : $gap}]
         if {$owner ne $name && $x1 < $a2 + $clearance && $a1 < $x2 + $clearance &&
             $y1 < $b2 + $clearance && $b1 < $y2 + $clearance} {
             return 1
@@ -126,12 +132,12 @@ foreach port $ports {
     set x2 [$box xMax]
     set y2 [$box yMax]
     set name [$bterm getName]
-    if {![blocked [dict get $shapes $layer_name] $name $x1 $y1 $x2 $y2 $gap]} continue
+    if {![blocked $layer [dict get $shapes $layer_name] $name $x1 $y1 $x2 $y2 $gap]} continue
 
     # Step along the edge that holds the port
     #
     # Where the full clearance leaves no place short of a neighbouring port,
-    # the port is placed one spacing from the strap instead.
+    # the port is placed at the rule's spacing from the strap instead.
     set pitch [$layer getPitch]
     set along_y [expr {$x1 == [$die xMin] || $x2 == [$die xMax]}]
     set found 0
@@ -148,7 +154,7 @@ foreach port $ports {
                 set edge [edge_of $box $die]
                 set from [expr {$along_y ? ($y1 + $y2) / 2 : ($x1 + $x2) / 2}]
                 set to [expr {$from + $offset}]
-                if {![blocked [dict get $shapes $layer_name] $name {*}$box_new $gap] &&
+                if {![blocked $layer [dict get $shapes $layer_name] $name {*}$box_new $gap] &&
                     !($edge in $order_edges && [passes_port $block $die $name $edge $along_y $from $to])} {
                     set found 1
                     break
@@ -177,7 +183,7 @@ foreach port $ports {
         set half_width [expr {[$other getWidth] / 2}]
         set box_new [list [expr {$centre - $half_width}] $y1 [expr {$centre + $half_width}] $y2]
         set other_shapes [expr {[dict exists $shapes $other_name] ? [dict get $shapes $other_name] : {}}]
-        if {![blocked $other_shapes $name {*}$box_new [$other getSpacing]]} {
+        if {![blocked $other $other_shapes $name {*}$box_new [$other getSpacing]]} {
             odb::dbBox_destroy $box
             odb::dbBox_create $bpin $other {*}$box_new
             dict lappend shapes $other_name [list {*}$box_new $name]
@@ -190,7 +196,7 @@ foreach port $ports {
         error "global_route: no free place for port $name on $layer_name"
     }
     if {$used_gap < $wanted_gap} {
-        puts "global_route: port $name kept one spacing from the strap, its neighbours leave no more"
+        puts "global_route: port $name kept at the rule's spacing from the strap, its neighbours leave no more"
     }
     odb::dbBox_destroy $box
     odb::dbBox_create $bpin $layer {*}$box_new

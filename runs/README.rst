@@ -808,6 +808,25 @@ the clock tree and extracted parasitics of the flow's own final report. Hold is 
      - 2,275 (ECO route, third pass)
      -
      - ``port_mends.rst``
+   * - top, T41c: T41b taken again to the end of its route (``a0e3ca4``)
+     - ECO stage's route, stopped in its ninth pass (17 violations after the eighth)
+     - -34.8 (ECO stage, before)
+     - -82.2 (ECO stage, before)
+     - +10.2 (ECO stage, before)
+     -
+     - 17 (ECO route, eighth pass)
+     -
+     - ``port_mends.rst``
+   * - top, T42: T41's clock tree, stages from the global route on with ports at the rule's spacing
+       from the straps (``601d867``)
+     - ECO stage's route, stopped unfinished (detailed route 1 marker)
+     - -11.4 (global route)
+     - -13.5 (global route)
+     - +15.0 (global route)
+     - 4
+     - 1 (detailed route)
+     -
+     - ``port_mends.rst``
 
 Cell counts of the first synthesis and the lane choice are in ``cell_counts.rst``. Pictures of the
 placed levels are in ``pictures/``.

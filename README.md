@@ -11,38 +11,26 @@ fabric clock and a black-box PLL.
 ![Top level after routing (T39b), with the partitions as abstracts](runs/pictures/top_routed_t39b.png)
 
 The RTL carries the mends of six faults at the ports, each with a bench test that fails without it
-(`runs/port_mends.rst`). On this RTL the slice signs off (R2d: SIGNOFF PASS, 27 checks, setup +8.4 /
-hold +13.4 ps) and so does the re-rank (R2: SIGNOFF PASS, 27 checks, setup +55.4 / hold +12.8 ps);
-both whole runs were repeated after the sixth mend, which is in the top alone, with the same
-figures. The top T39b, on the partition layouts above, signs off: its whole sign-off run (`signoff
-run signoff/flurries_top.toml -j 14 --record`, from `a761979`) ends SIGNOFF PASS, 29 checks, with
-setup +9.1 / hold +12.8 ps in every mode and corner, no slew over its limit, static drop 1.18% on
-VDD and 1.20% on VSS against 1.4%, and the deck, LVS and routing clean. One wire in the slice is
-drawn by a wire edit stage after the router (`flow/common/route_edit.tcl`); on T39b the top's edit
-stage finds no marker. `make signoff` has not yet run to its end from a clean checkout. The
-partitions built again from an empty folder (slice R3, re-rank R3) sign off with R2d's and R2's
-figures. The top's committed chain, which stopped in its edit stage on a rebuild of `765ef45`, now
-moves a clock root buffer out of the PLL ring's corner, and the top is not signed off on that chain
-yet (T41b, see Open). Two of the project's own checks still miss on the top, each by less than the
-layout before: flat timing finds the re-rank's `bound_valid` over its port budget (578.7 ps of 400
-at SS; T37c 665.0), and one placement bin of the top block is at 86.0% (T37: 7 bins over 80%, worst
-93.1%) (see Open).
+(`runs/port_mends.rst`). Both partitions sign off on this RTL, built from an empty folder by the
+committed flow: slice R3 (SIGNOFF PASS, 28 checks, setup +8.4 / hold +13.4 ps) and re-rank R3
+(SIGNOFF PASS, 28 checks, setup +55.4 / hold +12.8 ps), with the figures of R2d and R2 that
+`runs/signoff.csv` holds. One wire in the slice is drawn by the edit stage after the router
+(`flow/common/route_edit.tcl`). The top's layout of record, T39b, signs off: its whole sign-off run
+(`signoff run signoff/flurries_top.toml -j 14 --record`, from `a761979`) ends SIGNOFF PASS, 29
+checks, with setup +9.1 / hold +12.8 ps in every mode and corner, no slew over its limit, static
+drop 1.18% on VDD and 1.20% on VSS against 1.4%, and the deck, LVS and routing clean. T39b ran the
+ECO stage and the steps after it on the detailed route of T39, whose stages came from `e4923e1`, so
+it is not what the committed chain gives. The committed chain has no routed top yet: T42
+(`make top-layout` from `601d867`, stages from the global route on) has a detailed route with 1
+marker left, and its ECO stage was stopped in its route. `make signoff` has therefore not run to
+its end, and the top is not signed off on the committed flow (see Open).
+Two of the project's own checks miss on T39b: flat timing finds the re-rank's `bound_valid` over
+its port budget (578.7 ps of 400 at SS), and one placement bin of the top block is at 86.0%.
 
-The top was laid out again for the sixth mend and for two misses of the project's own checks on the
-layout before (T37c: the re-rank's `result_ready` over its port budget, and placement bins of the
-top block filled to 93.1%). The read-data SRAM pairs now face logic strips of 11.88 um, and the
-top's stages hold every path into a partition's data input to a limit below its port budget
-(`PORT_BUDGET_LIMITS`, `doc/spec.rst` Floorplan). T39 ran the committed chain of `e4923e1` from the
-floorplan at 8 threads, with the limit on the re-rank's inputs alone; its limits ended the paths
-through their drivers, so the reset to slices 1 and 3 went untimed and missed setup by 8.5 ps at
-sign-off. T39b is T39's detailed route with the ECO stage and the steps after it run from `a761979`
-at 7 threads (`make -o` on the earlier stages' databases), where the limits keep those paths timed
-(`-probe`) and the slices' inputs have limits too; it names no cell. The committed chain of
-`a761979` from the floorplan (`make top-layout`) is T40, which has no routed result: its ECO stage's
-repair left `scan_out[4]` short of its setup margin and its route was not finished
-(`runs/port_mends.rst`). The rebuild from an empty folder on a new machine, T41 at 8 threads, gives
-T40's figures in every stage up to the ECO stage's repair, and its partitions R3 give R2d's and
-R2's sign-off figures.
+The read-data SRAM pairs face logic strips of 11.88 um, and the top's stages hold every path into a
+partition's data input to a limit below its port budget (`PORT_BUDGET_LIMITS`, `doc/spec.rst`
+Floorplan). Every run and its figures are listed in `runs/README.rst`, with records in
+`runs/port_mends.rst`.
 
 The earlier layouts of record rest on settings that belong to their own routes, kept outside the
 build and CI: T33 on T19's route with the named cells of `flow/top/t19_eco.mk`, which runs at commit
@@ -101,18 +89,16 @@ typical-only SRAM views are estimates.
 
 ## Open
 
-* `make signoff` has not been run to its end from a clean checkout. A rebuild of `765ef45` stopped
-  in the top's edit stage on a Short marker of `u_clocking.clk_ungated`, for which
-  `flow/top/route_edits.tcl` has no edit. The rebuild T41 (8 threads) is equal to T40 in every stage
-  up to the ECO stage's repair, and its partitions, slice R3 and re-rank R3, pass their whole
-  sign-off runs. The ECO stage left `wire9479`, the buffer between the clock mux and
-  `clkroot_free`, at the PLL ring's north-east corner while it moved the root cells beside the PLL
-  output, so the root net ran into that corner and back; `58d9704` moves such buffers into the row
-  with the root cells. T41b (T41's detailed route, ECO stage and steps after it from `58d9704`)
-  was stopped in its ECO route's fourth pass (2,275 violations after the third) and has no routed
-  result, so its edit stage, GDS and sign-off have not run. The top's layout of record, T39b,
-  keeps T39's stages up to its detailed route and is not what the committed chain gives
-  (`runs/port_mends.rst`, Rebuild from an empty folder).
+* `make signoff` has not run to its end, and the top is not signed off on the committed chain.
+  T42 (`make top-layout` from `601d867` on the clock-tree database of the rebuild T41, 8 threads)
+  ended its detailed route with 1 marker (a Short on M4 at the PLL), against 11 on T41, whose
+  north ports stood nearer the M5 straps than the rule's spacing. Its ECO stage's repair ended at
+  -17.2 ps in its setup table (`scan_out[4]`, slice 2's scan output across the die, against a 25
+  ps margin), and its ECO route was stopped unfinished. Its edit stage, GDS, sign-off and the own
+  scripts on it have not run. Each marker that the ECO route leaves needs an edit in
+  `flow/top/route_edits.tcl`, written for that route; the edit stage lists the markers with their
+  boxes. The top's setup slack on the committed chain is not known (`runs/port_mends.rst`, Rebuild
+  from an empty folder, and Ports beside the straps).
 * The top's sign-off times the partitions by their Liberty views; flat timing over both levels is
   the project's own `make check-flat` (below). The deck ran on 286 of the die's 1,426 windows, as
   the command draws them.
@@ -124,10 +110,6 @@ typical-only SRAM views are estimates.
 * Placed density: 1 of 108 bins of T39's placement, which T39b keeps, is over 80% (86.0%, at the
   east end of the strip between read-data words 2 and 3, a bin with 26% of its area placeable).
   Listed in `signoff/pending`.
-* The committed chain of `a761979` from the floorplan has no routed result (T40: placed density 2 of
-  108 bins over 80%, worst 85.5%; its ECO stage's setup repair did not bring `scan_out[4]`, slice
-  2's scan output across the die, to its 25 ps margin, and its route was stopped unfinished). The
-  layout of record T39b keeps T39's stages up to its detailed route, from `e4923e1`.
 * The names of `flow/top/t37_eco.mk` belong to T37's placement and route, those of
   `flow/top/t36_eco.mk` and `flow/top/t19_eco.mk` to earlier routes; the ECO stage stops on a name
   it does not find. `flow/top/config.mk` names none.
@@ -137,13 +119,14 @@ typical-only SRAM views are estimates.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
   and `make top-check`. On T39b, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
-  flops), `check-ir` and `top-check` pass. `make handoff` on T39b and the partitions R2d and R2
+  flops), `check-ir` and `top-check` pass. On slice R3 and re-rank R3, `check-vt` (4.2% and 4.7%),
+  `check-scan` (2 chains each, 4,711 and 3,088 scan flops) and `check-ir` (within 0.6%) pass.
+  `make handoff` on T39b and the partitions R2d and R2
   wrote every level's views and read all 30 back (from `a761979`).
-* `make ci` runs its steps in two side-by-side phases. In a clean clone of `d9f7e1b` with an empty
-  HOME, on an otherwise idle machine, `.ci/run` passed 14 of 14 in about 14 minutes, within the 20
-  minutes aimed at (on `a761979`, at the lowest priority beside two 7-thread layout runs, it took 40
-  minutes). The commit after `d9f7e1b` changes `doc/spec.rst`, records and a picture, which CI does
-  not read.
+* `make ci` runs its steps in two side-by-side phases. In a clean clone of `601d867` with an empty
+  HOME, `.ci/run` passed 14 of 14 in about 30 minutes, beside the top's global and detailed route
+  (8 threads); on an otherwise idle machine it took about 14 minutes (`d9f7e1b`), within the 20
+  minutes aimed at.
 * Release 1.0 (`doc/release.rst`, tag `v1.0`) holds the RTL before the mends.
 
 ## Choices made from the first results

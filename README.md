@@ -12,7 +12,8 @@ fabric clock and a black-box PLL.
 
 The RTL carries the mends of six faults at the ports, each with a bench test that fails without it
 (`runs/port_mends.rst`). Both partitions sign off on this RTL, built from an empty folder by the
-committed flow: slice R3 (SIGNOFF PASS, 28 checks, setup +8.4 / hold +13.4 ps) and re-rank R3
+flow of `765ef45` (not rebuilt on the flow commits since, whose partition branches the records
+read as unchanged): slice R3 (SIGNOFF PASS, 28 checks, setup +8.4 / hold +13.4 ps) and re-rank R3
 (SIGNOFF PASS, 28 checks, setup +55.4 / hold +12.8 ps), with the figures of R2d and R2 that
 `runs/signoff.csv` holds. One wire in the slice is drawn by the edit stage after the router
 (`flow/common/route_edit.tcl`). The top's layout of record, T39b, signs off: its whole sign-off run
@@ -23,9 +24,9 @@ ECO stage and the steps after it on the detailed route of T39, whose stages came
 it is not what the committed chain gives. The committed chain has no routed top yet: T42
 (`make top-layout` from `601d867`, stages from the global route on) has a detailed route with 1
 marker left, and its ECO stage was stopped in its route. `make signoff` has therefore not run to
-its end, and the top is not signed off on the committed flow (see Open).
-Two of the project's own checks miss on T39b: flat timing finds the re-rank's `bound_valid` over
-its port budget (578.7 ps of 400 at SS), and one placement bin of the top block is at 86.0%.
+its end, and the top is not signed off on the committed flow (see Open). Two of the project's own
+checks miss on T39b: flat timing finds the re-rank's `bound_valid` over its port budget (578.7 ps
+of 400 at SS), and one placement bin of T39's placement, which T39b keeps, is at 86.0%.
 
 The read-data SRAM pairs face logic strips of 11.88 um, and the top's stages hold every path into a
 partition's data input to a limit below its port budget (`PORT_BUDGET_LIMITS`, `doc/spec.rst`
@@ -119,10 +120,11 @@ typical-only SRAM views are estimates.
 * The own scripts (`scripts/checks.mk`, not in CI) run as `make check-insertion`, `check-flat`,
   `check-vt`, `check-scan`, `check-ir`, `check-density` (`LEVEL=slice|rerank|top`), `make top-area`
   and `make top-check`. On T39b, `check-insertion`, `check-vt`, `check-scan` (12 chains, 27,571 scan
-  flops), `check-ir` and `top-check` pass. On slice R3 and re-rank R3, `check-vt` (4.2% and 4.7%),
-  `check-scan` (2 chains each, 4,711 and 3,088 scan flops) and `check-ir` (within 0.6%) pass.
-  `make handoff` on T39b and the partitions R2d and R2
-  wrote every level's views and read all 30 back (from `a761979`).
+  flops), `check-ir` and `top-check` pass. On slice R3 and re-rank R3 (scripts of `a0e3ca4`),
+  `check-vt` (4.2% and 4.7%), `check-scan` (2 chains each, 4,711 and 3,088 scan flops) and
+  `check-ir` (slice 0.45% VDD, re-rank 0.32% VDD, against 0.6%; estimates) pass. `make handoff` on
+  T39b and the partitions R2d and R2 wrote every level's views and read all 30 back (from
+  `a761979`).
 * `make ci` runs its steps in two side-by-side phases. In a clean clone of `601d867` with an empty
   HOME, `.ci/run` passed 14 of 14 in about 30 minutes, beside the top's global and detailed route
   (8 threads); on an otherwise idle machine it took about 14 minutes (`d9f7e1b`), within the 20
